@@ -25,9 +25,14 @@ def read_variables(path, flow_home):
     return variables
 
 
+# RESULTS_V names the synthesized netlist once it exists, so it is state
+# of the build, not an input
+DERIVED = {"DESIGN_CONFIG", "RESULTS_V"}
+
+
 def stage_variables(variables, stage, known):
     for name in sorted(variables):
-        if name == "DESIGN_CONFIG":
+        if name in DERIVED:
             continue
         stages = known.get(name, {}).get("stages")
         if stages is None or "All stages" in stages or stage in stages:

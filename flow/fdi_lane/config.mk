@@ -99,6 +99,7 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 # -----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(LANE_FLOW)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/route.tcl
 
 # -----------------------------------------------------------------------------

@@ -180,3 +180,4 @@ ci-flow: $(LANE_RESULTS)/3_3_place_gp.odb
 
 -include flow/fdi_top/top.mk
 -include flow/ci.mk
+-include flow/signoff.mk

@@ -1,0 +1,92 @@
+# =============================================================================
+# signoff.mk
+# Full build to GDS and every sign-off check
+# =============================================================================
+
+# `make signoff` builds both levels from their RTL to GDS, the partition's
+# views in between, then runs the sign-off command on each level and the
+# project's own checks. It keeps going past a failed check and fails at the
+# end if any did. Each check writes its log to build/signoff_checks.
+
+CHECKS_LOG   := build/signoff_checks
+LANE_FINAL_V := $(LANE_RESULTS)/6_final.v
+TOP_FINAL_V  := $(TOP_RESULTS)/6_final.v
+
+.PHONY: signoff signoff-build signoff-checks
+signoff: signoff-build
+	$(MAKE) --no-print-directory -k signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory lane-final lane-abstract top-final
+
+# -----------------------------------------------------------------------------
+# Sign-off command
+# -----------------------------------------------------------------------------
+
+# The top's levels check reads the partition's run, so the partition goes
+# first.
+SIGNOFF_CHECKS := check-signoff-lane check-signoff-top
+
+.PHONY: check-signoff-lane check-signoff-top
+check-signoff-lane:
+	signoff run signoff/$(LANE).toml -j 8
+
+check-signoff-top: check-signoff-lane
+	signoff run signoff/$(TOP).toml -j 8
+
+# -----------------------------------------------------------------------------
+# Project checks
+# -----------------------------------------------------------------------------
+
+PROJECT_CHECKS := check-flat-timing check-clock-tree check-gray-bus check-vt-share \
+                  check-utilization-lane check-utilization-top check-reset-rtl \
+                  check-reset-netlist check-latency check-scan-lane
+
+.PHONY: $(PROJECT_CHECKS)
+check-flat-timing:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/flat_timing.py --stage final | tee $(CHECKS_LOG)/flat_timing.log
+
+check-clock-tree:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/flat_timing.py --check clock_tree --stage final | tee $(CHECKS_LOG)/clock_tree.log
+
+check-gray-bus:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/flat_timing.py --check gray_bus --stage final | tee $(CHECKS_LOG)/gray_bus.log
+
+check-vt-share:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/vt_share.py --stage final | tee $(CHECKS_LOG)/vt_share.log
+
+check-utilization-lane:
+	mkdir -p $(CHECKS_LOG)
+	CHECK_LEVEL=$(LANE) CHECK_STAGE=final openroad -no_init -exit scripts/utilization.tcl \
+	  | tee $(CHECKS_LOG)/utilization_lane.log
+
+check-utilization-top:
+	mkdir -p $(CHECKS_LOG)
+	CHECK_LEVEL=$(TOP) CHECK_STAGE=final openroad -no_init -exit scripts/utilization.tcl \
+	  | tee $(CHECKS_LOG)/utilization_top.log
+
+check-reset-rtl:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/reset_sim.py | tee $(CHECKS_LOG)/reset_rtl.log
+
+check-reset-netlist:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/reset_sim.py --level fdi_lane --netlist $(LANE_FINAL_V) \
+	  | tee $(CHECKS_LOG)/reset_lane_netlist.log
+	python3 scripts/reset_sim.py --level fdi_top --netlist $(TOP_FINAL_V) $(LANE_FINAL_V) \
+	  | tee $(CHECKS_LOG)/reset_top_netlist.log
+
+check-latency:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/latency.py | tee $(CHECKS_LOG)/latency.log
+
+check-scan-lane:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/scan_shift.py --netlist $(LANE_FINAL_V) --work build/$(LANE)/scan_shift_final \
+	  | tee $(CHECKS_LOG)/scan_lane.log
+
+signoff-checks: $(SIGNOFF_CHECKS) $(PROJECT_CHECKS)

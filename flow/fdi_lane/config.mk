@@ -91,9 +91,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LANE_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(LANE_FLOW)/cts.tcl
 
-# Hold inside the partition reads a few ps worse in flat timing at the top
-# than here, and the fast corner moves again with extraction.
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the partition reads 4 to 6 ps worse in flat timing at the top
+# than here. At 15 ps the margin alone called for about 2,500 hold buffers
+# on scan-in paths whose slack was already 0 to 15 ps at FF.
+export HOLD_SLACK_MARGIN = 8
 
 # -----------------------------------------------------------------------------
 # Routing

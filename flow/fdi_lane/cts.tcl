@@ -21,17 +21,20 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Clock net rule, double width and spacing on M4 and M5
+# Clock net rule, double spacing on M4 and M5
+#
+# Double width is not a legal width on these layers (their width tables go
+# 0.024, 0.12, 0.216 um), and 0.048 um wires left RectOnly violations at
+# their vias that the detailed router could not clear. Clock nets keep the
+# minimum width and get twice the spacing.
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
-set widths   {}
 set spacings {}
 foreach name {M4 M5} {
   set layer [$tech findLayer $name]
-  lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
-assign_ndr -ndr clock_2w2s -all_clocks
+create_ndr -name clock_2s -spacing $spacings
+assign_ndr -ndr clock_2s -all_clocks
 
 lane_report 4_cts_lane

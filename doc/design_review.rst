@@ -9,7 +9,8 @@ The plan of Surat-FDI was reviewed against the requirements before design
 work began. The review worked concrete cases through the plan, recomputed its
 budgets and kept only faults that a failing case could show. Rows R1 to R12
 are its findings. Rows S1 to S4 are four further cases found in a second
-review of the plan. The fixes stand in the Surat-FDI specification and the
+review of the plan. Rows L1 and on are faults of the plan that layout showed,
+each reviewed as a change of the architecture. The fixes stand in the Surat-FDI specification and the
 Surat-FDI interface.
 
 Each finding is listed below with its failing case, severity, fix and the
@@ -181,3 +182,15 @@ test or run that covers it.
        the EB read, checked at later markers in continuous traffic as well as
        after relocks.
      - ``scripts/latency.py``, bench run test=latency
+   * - L1
+     - Clock nets with double width on M4 and M5 are 0.048 um wide, which is
+       not in those layers' width tables (0.024, 0.12, 0.216 um). Every via
+       on such a wire makes a non-rectangular shape. The partition's first
+       detailed route still had 96 RectOnly violations on M4 after 14
+       passes, all on clock nets.
+     - medium
+     - Clock nets keep the minimum width and get double spacing, on M4 and
+       M5 in the partition and M4 to M7 at the top. The next legal width
+       (0.12 um on M4 and M5) would take five tracks a net on the partition's
+       crowded horizontal layers.
+     - partition detailed route and ``signoff run`` drc and routing

@@ -510,9 +510,10 @@ south along the write channel to each partition's ``core_clk`` pin, the SRAMs
 and the top's registers. The top's tree is balanced to the insertion that each
 partition's timing view gives, and the SRAM clock pins hang on the register
 tree. Each rx_clkN enters on the west edge at its partition's height, so its
-tree is local to the EB write side. Clock nets route with double width and
-spacing on M4 and M5 inside the partition and on M4 to M7 at the top, and each
-tree uses one threshold voltage.
+tree is local to the EB write side. Clock nets route at minimum width with
+double spacing on M4 and M5 inside the partition and on M4 to M7 at the top,
+because double width is not a legal width on those layers (review finding
+L1). Each tree uses one threshold voltage.
 
 The limits are counted flat across the hierarchy, and they are split between
 the levels as given below.

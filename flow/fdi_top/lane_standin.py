@@ -91,7 +91,13 @@ lef += ["    LAYER M4 ;", f"      RECT 0.3 0 {WIDTH-0.3:.3f} {HEIGHT:.3f} ;"]
 lef += ["  END", "END fdi_lane", "END LIBRARY"]
 open(f"{OUT}/fdi_lane.lef", "w").write("\n".join(lef) + "\n")
 
-# budgets: rx_data gets 1204.5 - 450 - 36 ps inside, outputs leave 550 ps after core_clk
+# insertion of the partition's own trees at the slow corner (ns)
+insertion = {"core_clk": 0.240, "rx_clk": 0.195}
+
+# budgets: rx_data gets 1204.5 - 450 - 36 ps inside, outputs leave 550 ps after core_clk.
+# They count from the partition's registers, so setup and clock to output move
+# by the insertion to count from the clock pins, as in the partition's own
+# views. Hold stays at the budget: the views give the partition's real hold.
 corners = {"slow": dict(setup_rx=0.700, setup_core=0.450, out=0.550, hold=0.010, scale=1.0),
            "typ": dict(setup_rx=0.500, setup_core=0.320, out=0.390, hold=0.010, scale=0.7),
            "fast": dict(setup_rx=0.350, setup_core=0.220, out=0.260, hold=0.010, scale=0.5)}
@@ -112,9 +118,19 @@ for corner, t in corners.items():
         return [f"      timing () {{", f"        related_pin : \"{related}\" ;", f"        timing_type : {kind} ;",
                 f"        rise_constraint (scalar) {{ values (\"{value:.3f}\") ; }}",
                 f"        fall_constraint (scalar) {{ values (\"{value:.3f}\") ; }}", "      }"]
+    # clock tree paths as write_timing_model gives them, which the top's tree
+    # builder balances against
+    def tree(value):
+        arcs = []
+        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            arcs += ["      timing () {", "        timing_sense : positive_unate ;", f"        timing_type : {kind} ;",
+                     f"        cell_rise (scalar) {{ values (\"{value:.3f}\") ; }}",
+                     f"        cell_fall (scalar) {{ values (\"{value:.3f}\") ; }}", "      }"]
+        return arcs
     types = sorted({w for _, _, w in ports if w})
     for w in types:
         lib.insert(-6, f"  type (bus{w}) {{ base_type : array ; data_type : bit ; bit_width : {w} ; bit_from : {w-1} ; bit_to : 0 ; downto : true ; }}")
+    core, rx = t["scale"] * insertion["core_clk"], t["scale"] * insertion["rx_clk"]
     for name, direction, width in ports:
         if width:
             lib += [f"    bus ({name}) {{", f"      bus_type : bus{width} ;", f"      direction : {direction} ;"]
@@ -124,18 +140,19 @@ for corner, t in corners.items():
             lib.append("      capacitance : 0.0008 ;")
             if name.endswith("_clk"):
                 lib.append("      clock : true ;")
+                lib += tree(t["scale"] * insertion[name])
             elif name == "rx_data":
-                lib += check("rx_clk", "setup_rising", t["setup_rx"]) + check("rx_clk", "hold_rising", t["hold"])
+                lib += check("rx_clk", "setup_rising", t["setup_rx"] - rx) + check("rx_clk", "hold_rising", t["hold"])
             elif name == "rx_rst_n":
-                lib += check("rx_clk", "recovery_rising", 0.1 * t["scale"]) + check("rx_clk", "removal_rising", t["hold"])
+                lib += check("rx_clk", "recovery_rising", 0.1 * t["scale"] - rx) + check("rx_clk", "removal_rising", t["hold"])
             elif name == "core_rst_n":
-                lib += check("core_clk", "recovery_rising", 0.1 * t["scale"]) + check("core_clk", "removal_rising", t["hold"])
+                lib += check("core_clk", "recovery_rising", 0.1 * t["scale"] - core) + check("core_clk", "removal_rising", t["hold"])
             elif name.startswith("cfg_") or name in ("scan_en", "scan_mode"):
-                lib += check("core_clk", "setup_rising", t["setup_core"]) + check("core_clk", "hold_rising", t["hold"])
+                lib += check("core_clk", "setup_rising", t["setup_core"] - core) + check("core_clk", "hold_rising", t["hold"])
         else:
             lib.append("      max_capacitance : 0.05 ;")
             if name != "scan_out":
-                o = t["out"]
+                o = t["out"] + core
                 lib += ["      timing () {", '        related_pin : "core_clk" ;', "        timing_type : rising_edge ;",
                         f"        cell_rise (out_delay) {{ values (\"{o:.3f}, {o+0.06:.3f}\") ; }}",
                         f"        cell_fall (out_delay) {{ values (\"{o:.3f}, {o+0.06:.3f}\") ; }}",

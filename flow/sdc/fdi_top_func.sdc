@@ -58,7 +58,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 550.0 [get_ports pm_*]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0   [get_ports pm_*]
 
 # -----------------------------------------------------------------------------
-# core_clk: scan chains of the top and of chains 4 to 15 of each partition
+# core_clk: scan chains 0 to 30 of the top and 4 to 15 of each partition
 # -----------------------------------------------------------------------------
 
 # Chain ends are register paths in functional mode too, so they are budgeted
@@ -66,7 +66,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0.0   [get_ports pm_*]
 set scan_in_core  {}
 set scan_out_core {}
 for {set chain 0} {$chain < 96} {incr chain} {
-  if {$chain < 32 || ($chain - 32) % 16 >= 4} {
+  if {$chain < 31 || ($chain >= 32 && ($chain - 32) % 16 >= 4)} {
     lappend scan_in_core  "scan_in\[$chain\]"
     lappend scan_out_core "scan_out\[$chain\]"
   }
@@ -80,7 +80,10 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0.0   [get_ports $scan_out_c
 # core_clk: reset
 # -----------------------------------------------------------------------------
 
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
+# The raw reset counts from the clock's edge, not from the registers' mean
+# arrival, because the bound below ignores clock latency. Counted from the
+# arrival, it would lose the whole tree from its 700 ps.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 
 # The raw core reset is asynchronous and reaches only reset synchronizers, in
 # the top and in every partition, so it is bounded like a crossing and has no
@@ -112,8 +115,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # rx_clk0 to rx_clk3: resets
 # -----------------------------------------------------------------------------
 
+# Counted from the clock's edge, as the core reset is
 for {set lane 0} {$lane < 4} {incr lane} {
-  set_input_delay {*}[at_mean_arrival rx_clk$lane] 0.0 [get_ports rx_rst_n$lane]
+  set_input_delay -clock rx_clk$lane 0.0 [get_ports rx_rst_n$lane]
 }
 
 # Each raw rx reset is asynchronous and reaches only the reset synchronizer of
@@ -133,10 +137,21 @@ set_output_delay {*}[at_mean_arrival hclk] -max 1000.0 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0.0    $ahb_outputs
 
 # -----------------------------------------------------------------------------
+# hclk: scan chain 31 of the top
+# -----------------------------------------------------------------------------
+
+# This chain holds the AHB slave's registers
+set_input_delay  {*}[at_mean_arrival hclk] -max 400.0 [get_ports {scan_in[31]}]
+set_input_delay  {*}[at_mean_arrival hclk] -min 0.0   [get_ports {scan_in[31]}]
+set_output_delay {*}[at_mean_arrival hclk] -max 400.0 [get_ports {scan_out[31]}]
+set_output_delay {*}[at_mean_arrival hclk] -min 0.0   [get_ports {scan_out[31]}]
+
+# -----------------------------------------------------------------------------
 # hclk: reset
 # -----------------------------------------------------------------------------
 
-set_input_delay {*}[at_mean_arrival hclk] 0.0 [get_ports hresetn]
+# Counted from the clock's edge, as the core reset is
+set_input_delay -clock hclk 0.0 [get_ports hresetn]
 
 # The raw bus reset is asynchronous and reaches only reset synchronizers, so
 # it is bounded like a crossing and has no hold check.

@@ -65,6 +65,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_ABSTRACT)/fdi_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_ABSTRACT)/fdi_lane_fast.lib
 
+# Hold at the top is judged against the partition's view, which read 4 to
+# 6 ps better than flat timing on the partition, and the real views move the
+# partition pins' arrivals again.
+export HOLD_SLACK_MARGIN = 15
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -95,10 +100,36 @@ export MIN_CLK_ROUTING_LAYER = M4
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(TOP_FLOW)/resize_setup.tcl
+export POST_RESIZE_TCL       = $(TOP_ROOT)/flow/common/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # -----------------------------------------------------------------------------
-# Final report
+# Clock tree
 # -----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+# LVT buffers only, like the flops. The tree gets no rule of its own here,
+# because cts.tcl puts one on every clock net once timing is repaired. The
+# partitions' views carry their own insertion, which the tree builder
+# balances the register tree against.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_setup.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

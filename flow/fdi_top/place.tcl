@@ -11,6 +11,15 @@ set report $::env(REPORTS_DIR)/3_place_timing.rpt
 # Setup repair
 # -----------------------------------------------------------------------------
 
+# The partitions' views count their arcs from the clock pins, whose registers
+# sit a tree's insertion later, and the top's tree is balanced to that. With
+# ideal clocks the pins get it as negative latency, so repair sees the timing
+# of the balanced tree.
+source [file join [file dirname [info script]] report.tcl]
+foreach pin {core_clk rx_clk} {
+  set_clock_latency [expr {-[view_insertion slow $pin] * 1e12}] [get_pins u_lane*/$pin]
+}
+
 # The paths from the partitions' outputs miss by far more than the stock flow
 # repairs before the tree, so setup is repaired once more here. Hold waits for
 # the tree.

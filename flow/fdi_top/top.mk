@@ -13,18 +13,29 @@ TOP_ORFS    := $(call orfs,$(TOP))
 # Stage stamps
 # -----------------------------------------------------------------------------
 
-# A stage is redone only when the content of its inputs changes. The global
-# route after placement is a stage of its own here.
+# A stage is redone only when the content of its inputs changes. ORFS lists
+# the DEF, GDS and OASIS files already in the results folder, so those lists
+# are blanked in the dump, or a picture or the GDS would redo synthesis.
+TOP_VARS := build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh
+
 .PHONY: top-stamps
 top-stamps:
-	$(TOP_ORFS) vars PRESERVE_PATHS=1 >/dev/null
-	python3 flow/common/stage_hash.py \
-	  build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $(TOP_STAMPS) \
-	  --stage synth --stage floorplan --stage place \
+	$(TOP_ORFS) vars PRESERVE_PATHS=1 RESULTS_DEF= RESULTS_GDS= RESULTS_OAS= >/dev/null
+	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS) \
+	  --stage synth --stage floorplan flow/$(TOP)/scan_swap.tcl \
+	  --stage place flow/common/scan_stitch.tcl \
+	  --stage cts flow/$(TOP)/report.tcl flow/sdc/$(TOP)_func.sdc \
+	  --stage grt flow/$(TOP)/report.tcl \
+	  --stage route \
+	  --stage final flow/$(TOP)/report.tcl
+	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \
+	  --stage synth --stage floorplan flow/$(TOP)/scan_swap.tcl \
+	  --stage place flow/common/scan_stitch.tcl \
 	  --stage grt flow/$(TOP)/global_route.tcl
 
-$(TOP_STAMPS)/synth.sha256 $(TOP_STAMPS)/floorplan.sha256 \
-$(TOP_STAMPS)/place.sha256 $(TOP_STAMPS)/grt.sha256: top-stamps ;
+$(TOP_STAMPS)/synth.sha256 $(TOP_STAMPS)/floorplan.sha256 $(TOP_STAMPS)/place.sha256 \
+$(TOP_STAMPS)/cts.sha256 $(TOP_STAMPS)/grt.sha256 $(TOP_STAMPS)/route.sha256 \
+$(TOP_STAMPS)/final.sha256 $(TOP_STAMPS)/congestion/grt.sha256: top-stamps ;
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -39,18 +50,43 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256 | $(TOP_RESULTS)/
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
 
-# The pictures are cut to 64 colours to stay small.
-$(TOP_RESULTS)/3_place_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+# Global route stops here so that its timing and congestion can be read
+# before detailed routing starts.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256 | $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+top-synth:     $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place:     $(TOP_RESULTS)/3_place.odb
+top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Placement congestion
+# -----------------------------------------------------------------------------
+
+# Global route of the placed top, with midline crossings and pictures. The
+# pictures are cut to 64 colours to stay small.
+$(TOP_RESULTS)/3_place_grt.odb: $(TOP_STAMPS)/congestion/grt.sha256 | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/global_route.tcl \
 	  RUN_LOG_NAME_STEM=3_7_global_route
 	convert $(TOP_REPORTS)/fdi_top_placed.png -colors 64 runs/fdi_top_placed.png
 	convert $(TOP_REPORTS)/fdi_top_congestion.png -colors 64 runs/fdi_top_congestion.png
 
-.PHONY: top-synth top-floorplan top-place top-route
-top-synth:     $(TOP_RESULTS)/1_synth.odb
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place:     $(TOP_RESULTS)/3_place.odb
-top-route:     $(TOP_RESULTS)/3_place_grt.odb
+.PHONY: top-congestion
+top-congestion: $(TOP_RESULTS)/3_place_grt.odb
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -116,17 +116,17 @@ estimate_parasitics -placement
 # Clock net rule
 # -----------------------------------------------------------------------------
 
-# Double width and spacing on M4 to M7
+# Double spacing on M4 to M7 at minimum width. Twice the minimum width is
+# not in these layers' width tables, and such wires leave RectOnly
+# violations at their vias (review finding L1).
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
-set widths   {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
-assign_ndr -ndr clock_2w2s -all_clocks
+create_ndr -name clock_2s -spacing $spacings
+assign_ndr -ndr clock_2s -all_clocks
 
 top_report 4_cts_top

@@ -25,14 +25,15 @@ def read_variables(path, flow_home):
     return variables
 
 
-# RESULTS_V names the synthesized netlist once it exists, so it is state
-# of the build, not an input
-DERIVED = {"DESIGN_CONFIG", "RESULTS_V"}
+# ORFS fills RESULTS_V, RESULTS_DEF and RESULTS_GDS with the result files
+# that exist, so they are state of the build, not inputs
+def derived(name):
+    return name == "DESIGN_CONFIG" or (name.startswith("RESULTS_") and name != "RESULTS_DIR")
 
 
 def stage_variables(variables, stage, known):
     for name in sorted(variables):
-        if name in DERIVED:
+        if derived(name):
             continue
         stages = known.get(name, {}).get("stages")
         if stages is None or "All stages" in stages or stage in stages:

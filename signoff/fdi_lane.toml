@@ -23,6 +23,31 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
 
+# Clock-domain crossings of the elastic buffer and the raw resets
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.write_gray"]
+reason = "Gray-coded EB write pointer into a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.g_entry[*].stored"]
+to     = ["u_ingress.raw_data"]
+reason = "EB entries are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_ingress.u_rx_reset_core.stage1", "u_ingress.u_rx_reset_core.stage2", "u_ingress.u_rx_reset_rx.stage1", "u_ingress.u_rx_reset_rx.stage2"]
+reason = "raw rx reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_ingress.u_core_reset_core.stage1", "u_ingress.u_core_reset_core.stage2", "u_ingress.u_core_reset_rx.stage1", "u_ingress.u_core_reset_rx.stage2"]
+reason = "raw core reset, asserted asynchronously and released through a synchronizer in each domain"
+
 # Partition budgets, derived from the top's in flow/sdc/fdi_lane_func.sdc
 
 # West edge, from the top's west strip, on rx_clk

@@ -63,3 +63,18 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0   [get_ports {lane_* sts
 # they are bounded like a crossing and have no hold check.
 set_max_delay 700.0 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
+
+# -----------------------------------------------------------------------------
+# Elastic buffer crossings
+# -----------------------------------------------------------------------------
+
+# In function these paths cross from rx_clk to core_clk and have no hold
+# check. In shift both trees carry scan_clk, so they become paths of one
+# clock. Their captures are never observed: the pointer synchronizer's first
+# stage is kept off the chains, and raw_data loads SI while scan_en is high.
+# The scan shift simulation starts every flop unknown, so these paths carry
+# X, and every chain still shifts its pattern exactly.
+set_false_path -hold -from [get_cells u_ingress.write_gray*] \
+                     -to   [get_cells u_ingress.u_pointer_sync.stage1*]
+set_false_path -hold -from [get_cells u_ingress.g_entry*] \
+                     -to   [get_cells u_ingress.raw_data*]

@@ -8,3 +8,5 @@ top-place-3,fdi_top,fd0ddc9,global route,+12.1,0,"1,079 violations (FF; ideal cl
 lane-cts-1,fdi_lane,4a30437,global route (detailed route stopped at 244 violations),+92.3,0,+32.8 (SS) / +15.0 (FF),0,244 (not finished),-,60.6%
 lane-place-4,fdi_lane,a4f0616,detailed placement,+132.9,0,0 violations (ideal clocks),-,-,"4,835",57.8%
 top-place-4,fdi_top,a4f0616,detailed placement,-0.2 (-22.7 in the ORFS stage report),-0.2,"1,075 violations (FF; ideal clocks)",-,-,"11,306 with SRAMs",46.1%
+lane-route-1,fdi_lane,19f4780,detailed route (stopped at pass 13),+86.0 (global route),0,+35.0 (SS) / +13.9 (FF) at global route,0,96 (not finished),"5,286",63.2%
+lane-route-2,fdi_lane,89e20ec,GDS and views,+113.5 (final),0,+27.2 (SS) / +5.1 (FF) at final,0,0,"5,195",62.1%

@@ -109,15 +109,18 @@ foreach {bus bits} $buses {
     if {[llength $path] != 1} {
       stop "no timed path from $launch to $capture"
     }
-    # Path points start at the flop output, so the launch latency comes from
-    # the clock pin, and is zero for ideal clocks.
+    # A first synchronizer stage has one source, so the latest arrival at its
+    # D pin is this path's. The launch latency comes from the clock pin and
+    # is zero for ideal clocks. The path's points are not read, because
+    # OpenSTA 3.1.0 crashed on them with propagated clocks and parasitics.
     set launch_latency [expr {$clock_tree_built ? [get_property [get_pins $launch/CLK] arrival_max_rise] : 0.0}]
-    set points [get_property $path points]
-    set delay [expr {[get_property [lindex $points end] arrival] - $launch_latency}]
-    set longest [expr {max($longest, $delay)}]
+    set arrival -1e30
     foreach property {arrival_max_rise arrival_max_fall} {
-      set latest [expr {max($latest, [get_property [get_pins $capture/D] $property])}]
+      set arrival [expr {max($arrival, [get_property [get_pins $capture/D] $property])}]
     }
+    set delay   [expr {$arrival - $launch_latency}]
+    set longest [expr {max($longest, $delay)}]
+    set latest  [expr {max($latest, $arrival)}]
     foreach property {arrival_min_rise arrival_min_fall} {
       set earliest [expr {min($earliest, [get_property [get_pins $capture/D] $property])}]
     }

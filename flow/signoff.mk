@@ -90,3 +90,14 @@ check-scan-lane:
 	  | tee $(CHECKS_LOG)/scan_lane.log
 
 signoff-checks: $(SIGNOFF_CHECKS) $(PROJECT_CHECKS)
+
+# -----------------------------------------------------------------------------
+# Bump feed points
+# -----------------------------------------------------------------------------
+
+# The top's [power] sources, included by signoff/fdi_top.toml. The file is
+# committed, and rewritten here when the floorplan moves the straps.
+.PHONY: top-power-sources
+top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
+	BUMPS_FILE=$(CURDIR)/signoff/$(TOP)_power.toml $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/bumps.tcl RUN_LOG_NAME_STEM=bumps

@@ -1,6 +1,6 @@
 # Surat-FDI top level: sign-off configuration
 
-include = "signoff/fdi_top.limits.toml"
+include = ["signoff/fdi_top.limits.toml", "signoff/fdi_top_power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -46,3 +46,4 @@ name      = ["scan_in*", "scan_out*", "rx_*", "core_rst_n", "hresetn", "ahb_*", 
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+

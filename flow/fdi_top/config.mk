@@ -51,9 +51,12 @@ export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT
 export CORNER       = WC
 
+# The partition's layout is merged from its own final GDS
+LANE_GDS ?= $(TOP_ROOT)/build/fdi_lane/results/asap7/fdi_lane/base/6_final.gds
+
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_ABSTRACT)/fdi_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_ABSTRACT)/fdi_lane_slow.lib
-export ADDITIONAL_GDS  = $(LANE_ABSTRACT)/6_final.gds
+export ADDITIONAL_GDS  = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # -----------------------------------------------------------------------------
@@ -65,10 +68,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_ABSTRACT)/fdi_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_ABSTRACT)/fdi_lane_fast.lib
 
-# Hold at the top is judged against the partition's view, which read 4 to
-# 6 ps better than flat timing on the partition, and the real views move the
-# partition pins' arrivals again.
-export HOLD_SLACK_MARGIN = 15
+# Hold at the partition pins is judged against the routed partition's own
+# views, which are within a few ps of flat timing. Most repaired endpoints
+# are scan inputs between neighbouring flops, so a larger margin mostly adds
+# buffers there.
+export HOLD_SLACK_MARGIN = 8
 
 # -----------------------------------------------------------------------------
 # Floorplan

@@ -3,6 +3,8 @@
 # Scan enable freed for placement repair
 # =============================================================================
 
-# The SDC holds scan_en at 0, and repair_design leaves a constant net alone.
-# It is freed here so that its 10,000 loads get a buffer tree.
-unset_case_analysis [get_ports scan_en]
+# The SDC holds the scan controls at 0, and repair_design leaves a constant
+# net alone. They are freed here so that scan_en's 10,000 loads get a buffer
+# tree, and the scan_clk and scan_mode nets to the six clock muxes are
+# buffered too (1.8 ns of slew unbuffered).
+unset_case_analysis [get_ports {scan_en scan_mode scan_clk}]

@@ -81,6 +81,17 @@ if {$clock_tree_built} {
   }
 }
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves every register behind a clock gate untimed in shift. The gate is
+# transparent then, so SE is held at 0 instead and the clock still reaches
+# those registers through the gate.
+if {$mode eq "shift"} {
+  set gate_pins [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICGx*"] -filter "direction == input && name == SE"]
+  if {[llength $gate_pins]} {
+    set_case_analysis 0 $gate_pins
+  }
+}
+
 puts "FLAT SESSION $mode $corner clock_tree $clock_tree_built parasitics [expr {[llength $::env(FLAT_SPEFS)] / 2}] files"
 
 # The clock tree and Gray bus checks run on the same loaded design

@@ -64,7 +64,8 @@
       "+test=errors_align",
       "+test=registers",
       "+test=meets",
-      "+test=positions"
+      "+test=positions",
+      "+test=lock_rules"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,6 +42,7 @@
   "bench": {
     "top": "fdi_tb",
     "files": [
+      "sim/fakeregfile_128x64.sv",
       "rtl/fdi_clock_mux.sv",
       "rtl/fdi_sram_128x64.sv",
       "rtl/fdi_deskew.sv",
@@ -62,7 +63,17 @@
     "seconds": 40,
     "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +period_clock=rx_clk",
+      "+test=latency +period_clock=rx_clk",
+      "+test=reset_rx +period_clock=rx_clk",
+      "+test=reset_core +period_clock=rx_clk",
+      "+test=reset_ahb +period_clock=rx_clk",
+      "+test=errors_marker +period_clock=rx_clk",
+      "+test=errors_align +period_clock=rx_clk",
+      "+test=registers +period_clock=rx_clk",
+      "+test=meets +period_clock=rx_clk",
+      "+test=positions +period_clock=rx_clk",
+      "+test=lock_rules +period_clock=rx_clk"
     ],
     "instance": "dut.u_lane0"
   },

@@ -8,9 +8,11 @@ CI_OUT := build/ci
 .PHONY: ci ci-bench ci-model ci-lane ci-top
 ci: ci-bench ci-model ci-lane ci-top
 
-# RTL, testbench, mutants and the locked limits
+# RTL, testbench, coverage, mutants and the locked limits, then the
+# partition's coverage on its instance in the top's testbench
 ci-bench:
-	signoff run signoff/fdi_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/bench
+	signoff run signoff/fdi_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/bench
+	signoff run signoff/$(LANE).toml --only lock,design,coverage -j 8 --out $(CI_OUT)/bench_lane
 
 # Reference model
 ci-model:

@@ -161,6 +161,8 @@ module fdi_tb;
 
   string  test_name;
   int     seed;
+  string  period_clock;
+  real    given_ns;
   real    core_ns;
   real    watchdog_ns;
   real    rx_ppm;
@@ -1814,6 +1816,310 @@ module fdi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lock rules: pad bytes, lane codes, marker spread, EB overflow
+  // ---------------------------------------------------------------------------
+
+  // The flips of a marker pair are drawn while no stream has sent its start.
+  task automatic wait_before_marker(input longint pair, input int words);
+    while (lead_bit() < pair * PAIR_BITS - 32 * words) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic check_before_marker(input longint pair, input string what);
+    if (lead_bit() > pair * PAIR_BITS - 64) begin
+      fail($sformatf("%s: marker pair %0d already sent", what, pair));
+    end
+  endtask
+
+  // The marker that completes a lock carries nine or more bit errors in its
+  // pad bytes, which no lock rule reads. Only markers of a locked stream count
+  // towards the four bad ones that unlock it, so three bad markers after the
+  // lock leave every stream locked. Four more, with errors in the pad bytes
+  // alone, unlock every stream.
+  task automatic pad_byte_errors();
+    int          bad_given [32];
+    int          position;
+    int          pairs;
+    bit          done;
+    logic [31:0] streams;
+    longint      start;
+    longint      pair;
+    longint      before0;
+    longint      before1;
+    before0 = relocks_seen[0];
+    before1 = relocks_seen[1];
+    lanes_held = 4'h0;
+    reg_write(ADDRESS_CONTROL, 32'h0000_000F);
+    for (int i = 0; i < 32; i++) begin
+      bad_given[i] = -1;
+    end
+    pair = next_unsent_marker();
+    pairs = 0;
+    done = 1'b0;
+    while (!done) begin
+      wait_before_marker(pair, 40);
+      reg_read(ADDRESS_STREAMS, streams);
+      check_before_marker(pair, "pad errors");
+      if ((pairs == 0) && (streams !== 32'h0)) begin
+        fail($sformatf("STREAM_LOCK %08h after RELOCK of every partition", streams));
+      end
+      done = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        position = 8 * physical_lane_of(i) + stream_of(i);
+        if (!streams[position]) begin
+          if (bad_given[i] >= 0) begin
+            fail($sformatf("PCS lane %0d unlocked after %0d bad markers", i, bad_given[i]));
+          end
+          inject_pad_errors(i, pair, 9 + random_below(16));
+          done = 1'b0;
+        end else if (bad_given[i] < 3) begin
+          inject_marker_errors(i, pair, 9 + random_below(20), 0, 119);
+          bad_given[i] = (bad_given[i] < 0) ? 1 : bad_given[i] + 1;
+          done = 1'b0;
+        end
+      end
+      pairs++;
+      if (pairs > 10) begin
+        fail($sformatf("pad errors: STREAM_LOCK %08h after %0d marker periods", streams, pairs));
+      end
+      pair = pair + marker_pairs;
+    end
+
+    // the marker after the three bad ones is good
+    wait_before_marker(pair, 40);
+    reg_expect(ADDRESS_STREAMS, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_ERROR, 32'h0, 32'h0000_0F00);
+    $display("pad errors on the markers that lock, then three bad markers: every stream stays locked");
+
+    // four bad markers with errors in the pad bytes alone
+    pair = next_unsent_marker();
+    for (int m = 0; m < 4; m++) begin
+      for (int i = 0; i < 32; i++) begin
+        inject_pad_errors(i, pair + m * marker_pairs, 9 + random_below(16));
+      end
+    end
+    start = core_edges;
+    do begin
+      reg_read(ADDRESS_STREAMS, streams);
+      if (core_edges - start > 6 * period_words) begin
+        fail($sformatf("four bad markers in the pad bytes: STREAM_LOCK %08h", streams));
+        return;
+      end
+    end while (streams !== 32'h0);
+    reg_expect(ADDRESS_ERROR, 32'h0000_0F00, 32'h0000_0F00);
+    $display("four bad markers with errors in the pad bytes alone: every stream unlocks");
+    wait_landing(before0, before1, "pad errors");
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+  endtask
+
+  // Lane codes one bit away from a PCS lane's, with good parity, name no lane,
+  // because the table's codes lie at least nine bits apart.
+  task automatic invalid_lane_codes();
+    logic [119:0] mask;
+    int           flipped;
+    longint       pair;
+    longint       before0;
+    longint       before1;
+    before0 = relocks_seen[0];
+    before1 = relocks_seen[1];
+    lanes_held = 4'h0;
+    reg_write(ADDRESS_CONTROL, 32'h0000_000F);
+    pair = next_unsent_marker();
+    for (int m = 0; m < 5; m++) begin
+      for (int i = 0; i < 32; i++) begin
+        flipped = random_below(24);
+        mask = '0;
+        mask[64 + flipped] = 1'b1;
+        mask[96 + flipped] = 1'b1;
+        marker_flip[(pair + m * marker_pairs) * 32 + i] = mask;
+      end
+    end
+    while (next_unsent_marker() <= pair + 4 * marker_pairs) begin
+      @(negedge core_clk);
+    end
+    wait_core(100);
+    reg_expect(ADDRESS_STREAMS, 32'h0);
+    reg_expect(ADDRESS_STATUS, 32'h0, 32'h0000_007F);
+    $display("five markers with lane codes of no PCS lane: no stream locks");
+    wait_landing(before0, before1, "lane codes restored");
+  endtask
+
+  // Marker starts 128 to 160 bit times apart always fall in raw words four or
+  // five apart, so no word boundary brings them within the partition's window.
+  task automatic spread_beyond_window();
+    longint saved_delay [4][8];
+    int     early;
+    int     late;
+    longint before0;
+    longint before1;
+    lanes_held = 4'h0;
+    rx_rst_n = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      early = 0;
+      for (int s = 0; s < 8; s++) begin
+        saved_delay[n][s] = stream_delay[n][s];
+        early = (stream_delay[n][s] < stream_delay[n][early]) ? s : early;
+      end
+      late = (early + 1 + random_below(7)) % 8;
+      stream_delay[n][late] = stream_delay[n][early] + 2 * MARKER_SPREAD - 64 + random_below(33);
+    end
+    print_far_end();
+    wait_core(20);
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+    rx_rst_n = 4'hF;
+    wait_periods(5);
+    reg_expect(ADDRESS_STREAMS, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_ERROR, 32'h0000_00F0, 32'h0000_00F0);
+    reg_expect(ADDRESS_STATUS, 32'h0, 32'h0000_007F);
+    if ((pm_lane_locked !== 4'h0) || (pm_flow_locked !== 2'b00)) begin
+      fail($sformatf("markers 128 bit times apart: pm_lane_locked %b, pm_flow_locked %b", pm_lane_locked,
+                     pm_flow_locked));
+    end
+    $display("markers 128 to 160 bit times apart: GROUP_ERROR on every partition, no lock");
+
+    before0 = relocks_seen[0];
+    before1 = relocks_seen[1];
+    rx_rst_n = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < 8; s++) begin
+        stream_delay[n][s] = saved_delay[n][s];
+      end
+    end
+    wait_core(20);
+    rx_rst_n = 4'hF;
+    wait_landing(before0, before1, "spread restored");
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_ERROR, 32'h0);
+  endtask
+
+  // clear GROUP_ERROR, then wait for it on all four partitions
+  task automatic wait_group_errors(input string what);
+    logic [31:0] errors;
+    longint      start;
+    reg_write(ADDRESS_ERROR, 32'h0000_00F0);
+    start = core_edges;
+    do begin
+      reg_read(ADDRESS_ERROR, errors);
+      if (core_edges - start > 4 * period_words) begin
+        fail($sformatf("%s: ERROR 0x%08h, GROUP_ERROR missing (pm_lane_locked %b)", what, errors, pm_lane_locked));
+        return;
+      end
+    end while ((errors & 32'h0000_00F0) !== 32'h0000_00F0);
+    if ((pm_lane_locked !== 4'h0) || (pm_flow_locked !== 2'b00)) begin
+      fail($sformatf("%s: pm_lane_locked %b, pm_flow_locked %b", what, pm_lane_locked, pm_flow_locked));
+    end
+  endtask
+
+  // Every pair of streams in every partition carries one PCS lane twice, as
+  // the only conflict of its round, so that no other pair's check hides a
+  // missing one.
+  task automatic duplicate_every_pair();
+    int     first [28];
+    int     second [28];
+    int     saved_lane [4][8];
+    int     index;
+    longint before0;
+    longint before1;
+    index = 0;
+    for (int a = 0; a < 8; a++) begin
+      for (int b = a + 1; b < 8; b++) begin
+        first[index] = a;
+        second[index] = b;
+        index++;
+      end
+    end
+    lanes_held = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < 8; s++) begin
+        saved_lane[n][s] = stream_lane[n][s];
+      end
+    end
+
+    for (int round = 0; round < 28; round++) begin
+      reg_write(ADDRESS_CONTROL, 32'h0000_000F);
+      for (int n = 0; n < 4; n++) begin
+        index = (round + 7 * n) % 28;
+        for (int s = 0; s < 8; s++) begin
+          stream_lane[n][s] = saved_lane[n][s];
+        end
+        stream_lane[n][second[index]] = saved_lane[n][first[index]];
+      end
+      wait_group_errors($sformatf("one PCS lane twice, round %0d", round));
+    end
+    $display("each of the 28 stream pairs of every partition with one PCS lane twice: GROUP_ERROR, no lock");
+
+    // one stream of each partition carries a lane of the next group
+    reg_write(ADDRESS_CONTROL, 32'h0000_000F);
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < 8; s++) begin
+        stream_lane[n][s] = saved_lane[n][s];
+      end
+      index = random_below(8);
+      stream_lane[n][index] = (saved_lane[n][index] + 8) % 32;
+    end
+    wait_group_errors("a lane of another group");
+    $display("one stream of each partition on a lane of another group: GROUP_ERROR, no lock");
+
+    before0 = relocks_seen[0];
+    before1 = relocks_seen[1];
+    reg_write(ADDRESS_CONTROL, 32'h0000_000F);
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < 8; s++) begin
+        stream_lane[n][s] = saved_lane[n][s];
+      end
+    end
+    wait_landing(before0, before1, "lanes restored");
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_ERROR, 32'h0);
+  endtask
+
+  // Each hold of core_clk ends at another point of the twelve pointer states.
+  task automatic overflow_holds();
+    real    hold_ns [3];
+    longint before0;
+    longint before1;
+    hold_ns = '{8.8, 9.6, 10.4};
+    lanes_held = 4'h0;
+    foreach (hold_ns[h]) begin
+      before0 = relocks_seen[0];
+      before1 = relocks_seen[1];
+      mismatch_tolerated = 1'b1;
+      wait_core(random_below(13));
+      u_core_clock.held = 1'b1;
+      #(hold_ns[h]);
+      u_core_clock.held = 1'b0;
+      wait_core(50);
+      if (pm_flow_locked !== 2'b00) begin
+        fail($sformatf("flows still locked after core_clk held for %0.1f ns", hold_ns[h]));
+      end
+      mismatch_tolerated = 1'b0;
+      reg_expect(ADDRESS_ERROR, 32'h0000_000F, 32'h0000_000F);
+      wait_landing(before0, before1, $sformatf("relock after core_clk held for %0.1f ns", hold_ns[h]));
+      reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+      reg_expect(ADDRESS_ERROR, 32'h0);
+    end
+    $display("core_clk held for 8.8, 9.6 and 10.4 ns: EB_OVERFLOW and relock each time");
+  endtask
+
+  task automatic test_lock_rules();
+    watchdog_ns = 80000.0;
+    period_words = 340;
+    marker_pairs = period_words * 32 / PAIR_BITS;
+    bring_up(100.0, 98);
+    lock_loss_allowed = 1'b1;
+    pad_byte_errors();
+    invalid_lane_codes();
+    spread_beyond_window();
+    duplicate_every_pair();
+    overflow_holds();
+    lock_loss_allowed = 1'b0;
+    wait_pair_out(current_pair[0] + marker_pairs);
+    reg_expect(ADDRESS_STATUS, status_locked());
+    reg_expect(ADDRESS_ERROR, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -1853,9 +2159,26 @@ module fdi_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    if (!$value$plusargs("period_ns=%f", core_ns)) begin
-      core_ns = 1.0;
+    // The sign-off passes the period of the first clock in the design's list.
+    // The partition lists rx_clk first, so its runs say so with +period_clock
+    // and core_clk keeps its own period.
+    if (!$value$plusargs("period_clock=%s", period_clock)) begin
+      period_clock = "core_clk";
     end
+    if (!$value$plusargs("period_ns=%f", given_ns)) begin
+      given_ns = 1.0;
+    end
+    core_ns = 1.0;
+    case (period_clock)
+      "core_clk": core_ns = given_ns;
+      "rx_clk": begin
+        if ((given_ns < 0.99 * rx_period(100.0)) || (given_ns > 1.01 * rx_period(-100.0))) begin
+          fail($sformatf("rx_clk period %0.4f ns given, the far end runs at %0.4f to %0.4f ns", given_ns,
+                         rx_period(100.0), rx_period(-100.0)));
+        end
+      end
+      default: fail($sformatf("+period_clock=%s names no clock of the testbench", period_clock));
+    endcase
     core_period = core_ns;
     seed_random(longint'(seed) * 131 + longint'(test_name.len()) * 7 + longint'(test_name[0]));
     period_words = 425;
@@ -1878,6 +2201,7 @@ module fdi_tb;
       "registers":     test_registers();
       "meets":         test_meets();
       "positions":     test_positions();
+      "lock_rules":    test_lock_rules();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

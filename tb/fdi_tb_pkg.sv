@@ -273,6 +273,34 @@ package fdi_tb_pkg;
     marker_flip[pair * 32 + lane] = mask;
   endfunction
 
+  // flip count random bits of the pad bytes UP0 to UP2, which no lock rule reads
+  function automatic void inject_pad_errors(int lane, longint pair, int count);
+    logic [119:0] mask;
+    int position;
+    mask = '0;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        position = 32 * random_below(3) + 24 + random_below(8);
+      end while (mask[position]);
+      mask[position] = 1'b1;
+    end
+    marker_flip[pair * 32 + lane] = mask;
+  endfunction
+
+  // furthest lane bit that any stream has sent
+  function automatic longint lead_bit();
+    longint lead;
+    lead = -64'sd1000000000;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (32 * sent_words[lane] - stream_delay[lane][s] > lead) begin
+          lead = 32 * sent_words[lane] - stream_delay[lane][s];
+        end
+      end
+    end
+    return lead;
+  endfunction
+
   // port-to-port delay of a marker pair's first beat
   function automatic void note_delay(int delay);
     if (!delay_seen) begin

@@ -8,7 +8,7 @@ Surat-FDI integration notes
 Surat-FDI is the receive FEC symbol deinterleaver of one 800G port. It sits
 between the port's SerDes quad on its west edge and the RS(544,514) decoder
 on its east edge, and is placed once for each port. The hard block ``fdi_top``
-is about 152 um wide and 293 um tall and contains four copies of the hardened
+is 206.496 um wide and 292.14 um tall and contains four copies of the hardened
 lane partition ``fdi_lane`` and sixteen SRAMs. Its ports and registers are
 given in the Surat-FDI interface, and its design in the Surat-FDI
 specification.

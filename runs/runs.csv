@@ -10,3 +10,9 @@ lane-place-4,fdi_lane,a4f0616,detailed placement,+132.9,0,0 violations (ideal cl
 top-place-4,fdi_top,a4f0616,detailed placement,-0.2 (-22.7 in the ORFS stage report),-0.2,"1,075 violations (FF; ideal clocks)",-,-,"11,306 with SRAMs",46.1%
 lane-route-1,fdi_lane,19f4780,detailed route (stopped at pass 13),+86.0 (global route),0,+35.0 (SS) / +13.9 (FF) at global route,0,96 (not finished),"5,286",63.2%
 lane-route-2,fdi_lane,89e20ec,GDS and views,+113.5 (final),0,+27.2 (SS) / +5.1 (FF) at final,0,0,"5,195",62.1%
+top-cts-3,fdi_top,4db996c,clock trees (stand-in partition views),+4.7,0,+14.8 (SS) / -18.7 (FF),-,-,"12,841 with SRAMs",52.4%
+top-grt-2,fdi_top,43f8baf,global route (stand-in partition views),+3.8,0,+15.0 (SS) / +5.9 (FF),0,-,"12,894 with SRAMs",52.6%
+top-route-1,fdi_top,43f8baf,detailed route (stand-in; stopped in pass 1 for the real views),+3.8 (global route),0,+15.0 (SS) / +5.9 (FF) at global route,0,"19,341 at 90% of pass 1 (not finished)","12,894 with SRAMs",52.6%
+top-place-5,fdi_top,bc8220f,detailed placement (routed partition views),+7.7,0,- (ideal clocks),-,-,"11,415 with SRAMs",46.6%
+top-cts-4,fdi_top,bc8220f,clock trees (routed partition views),+7.5,0,"+8.9 (SS) / -24.0 (FF, TNS -12,702)",-,-,"12,847 with SRAMs",52.4%
+top-grt-3,fdi_top,bc8220f,global route (routed partition views),+27.8,0,+4.0 (SS) / -9.7 (FF),0,-,"13,087 with SRAMs",53.4%

@@ -178,7 +178,9 @@ write clock that the partition's outputs lead by only 15 ps:
 Global-route repair added 3,288 hold buffers and cleared them. The routed
 netlist was routed again from scratch without overflow, and its parasitics
 left 9.7 ps of hold at FF on a few endpoints (TNS -48.4 ps). Detailed routing
-(``top-route-2``) was then started.
+(``top-route-2``) was then started, and it was stopped at the end of the
+time given to this work, 70% into its first pass with 9,008 violations after
+19 minutes (the stand-in's first pass stood at 13,397 at the same point).
 
 4 Open items
 ============

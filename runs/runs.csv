@@ -16,3 +16,4 @@ top-route-1,fdi_top,43f8baf,detailed route (stand-in; stopped in pass 1 for the 
 top-place-5,fdi_top,bc8220f,detailed placement (routed partition views),+7.7,0,- (ideal clocks),-,-,"11,415 with SRAMs",46.6%
 top-cts-4,fdi_top,bc8220f,clock trees (routed partition views),+7.5,0,"+8.9 (SS) / -24.0 (FF, TNS -12,702)",-,-,"12,847 with SRAMs",52.4%
 top-grt-3,fdi_top,bc8220f,global route (routed partition views),+27.8,0,+4.0 (SS) / -9.7 (FF),0,-,"13,087 with SRAMs",53.4%
+top-route-2,fdi_top,bc8220f,detailed route (routed partition views; stopped in pass 1),+27.8 (global route),0,+4.0 (SS) / -9.7 (FF) at global route,0,"9,008 at 70% of pass 1 (not finished)","13,087 with SRAMs",53.4%

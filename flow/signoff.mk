@@ -17,7 +17,7 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory -k signoff-checks
 
 signoff-build:
-	$(MAKE) --no-print-directory lane-final lane-abstract top-final
+	$(MAKE) --no-print-directory lane-final lane-abstract top-final top-abstract
 
 # -----------------------------------------------------------------------------
 # Sign-off command

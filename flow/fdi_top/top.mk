@@ -58,8 +58,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 
+# Detailed routing is most of the top's run, so it gets twelve threads,
+# pinned so that the result repeats
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256 | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -72,6 +74,18 @@ top-cts:       $(TOP_RESULTS)/4_cts.odb
 top-grt:       $(TOP_RESULTS)/5_1_grt.odb
 top-route:     $(TOP_RESULTS)/5_route.odb
 top-final:     $(TOP_RESULTS)/6_final.gds
+
+# Hand-off views of the top, one session a corner like the partition's
+TOP_VIEWS := build/$(TOP)/views
+
+.PHONY: top-abstract
+top-abstract: $(TOP_RESULTS)/6_final.gds
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) \
+	  SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	  LANE_ABSTRACT=$(CURDIR)/$(LANE_VIEWS) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner; \
+	done
 
 # -----------------------------------------------------------------------------
 # Placement congestion

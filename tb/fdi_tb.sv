@@ -1893,6 +1893,8 @@ module fdi_tb;
     $display("pad errors on the markers that lock, then three bad markers: every stream stays locked");
 
     // four bad markers with errors in the pad bytes alone
+    before0 = relocks_seen[0];
+    before1 = relocks_seen[1];
     pair = next_unsent_marker();
     for (int m = 0; m < 4; m++) begin
       for (int i = 0; i < 32; i++) begin
@@ -1910,6 +1912,39 @@ module fdi_tb;
     reg_expect(ADDRESS_ERROR, 32'h0000_0F00, 32'h0000_0F00);
     $display("four bad markers with errors in the pad bytes alone: every stream unlocks");
     wait_landing(before0, before1, "pad errors");
+    reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+  endtask
+
+  // Four markers that read as zeros, as from a lane stuck low, unlock every
+  // stream. Their common bytes and UM3 to UM5 then differ from the expected
+  // marker in exactly the bits that are 1.
+  task automatic zero_markers();
+    logic [31:0] streams;
+    longint      start;
+    longint      pair;
+    longint      before0;
+    longint      before1;
+    reg_expect(ADDRESS_STREAMS, 32'hFFFF_FFFF);
+    before0 = relocks_seen[0];
+    before1 = relocks_seen[1];
+    lanes_held = 4'h0;
+    pair = next_unsent_marker();
+    for (int m = 0; m < 4; m++) begin
+      for (int i = 0; i < 32; i++) begin
+        marker_flip[(pair + m * marker_pairs) * 32 + i] = fdi_marker_pkg::MARKER[i];
+      end
+    end
+    start = core_edges;
+    do begin
+      reg_read(ADDRESS_STREAMS, streams);
+      if (core_edges - start > 6 * period_words) begin
+        fail($sformatf("four markers that read as zeros: STREAM_LOCK %08h", streams));
+        return;
+      end
+    end while (streams !== 32'h0);
+    reg_expect(ADDRESS_ERROR, 32'h0000_0F00, 32'h0000_0F00);
+    $display("four markers that read as zeros: every stream unlocks");
+    wait_landing(before0, before1, "zero markers");
     reg_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
   endtask
 
@@ -2109,6 +2144,7 @@ module fdi_tb;
     bring_up(100.0, 98);
     lock_loss_allowed = 1'b1;
     pad_byte_errors();
+    zero_markers();
     invalid_lane_codes();
     spread_beyond_window();
     duplicate_every_pair();

@@ -17,3 +17,6 @@ top-place-5,fdi_top,bc8220f,detailed placement (routed partition views),+7.7,0,-
 top-cts-4,fdi_top,bc8220f,clock trees (routed partition views),+7.5,0,"+8.9 (SS) / -24.0 (FF, TNS -12,702)",-,-,"12,847 with SRAMs",52.4%
 top-grt-3,fdi_top,bc8220f,global route (routed partition views),+27.8,0,+4.0 (SS) / -9.7 (FF),0,-,"13,087 with SRAMs",53.4%
 top-route-2,fdi_top,bc8220f,detailed route (routed partition views; stopped in pass 1),+27.8 (global route),0,+4.0 (SS) / -9.7 (FF) at global route,0,"9,008 at 70% of pass 1 (not finished)","13,087 with SRAMs",53.4%
+top-coverage-1,fdi_top,f187a4e,RTL bench with coverage and mutants,-,-,-,-,-,-,-
+lane-coverage-1,fdi_lane,f187a4e,RTL bench with coverage and mutants,-,-,-,-,-,-,-
+top-route-3,fdi_top,b0f1e94,detailed route (routed partition views),+27.8 (global route),0,+4.0 (SS) / -9.7 (FF) at global route,0,0 after 7 passes (75 min on 12 threads),"13,087 with SRAMs",53.4%

@@ -695,6 +695,9 @@ errors_align   duplicated group and lane number, EB overflow, skew beyond the de
 registers      reset values, access types, ERROR on unmapped addresses and sizes
 meets          register writes swept across counter updates and a counter clear
 positions      relocks with every stream at each of the 32 bit offsets and lane numbers
+lock_rules     pad-byte errors on the locking marker, unlock on four bad or all-zero
+               markers, near-miss lane codes, marker spread of 128 to 160 bits, a lane
+               twice in each stream pair, EB overflow and relock
 =============  =========================================================================
 
 The AHB master of the testbench drives ``ahb_hready`` as a fabric does, high

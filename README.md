@@ -16,33 +16,40 @@ A and B, and the top logic on the east.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size on the
-designed floorplan, within 5% of each period at SS, and the testbench passes
-all ten runs with mutants in CI. Clock trees at the top, detailed routing,
-GDS and the full `signoff run` are open. The figures below come from the runs
-named with them, built from commit `a4f0616` (RTL of `1b7edb6`) unless a row
-says otherwise, and the run records are in `runs/`.
+The design is not signed off. The partition `fdi_lane` passes the sign-off
+command (`SIGNOFF PASS fdi_lane`, run `lane-signoff-2`) on its routed GDS. The
+top `fdi_top` is routed to GDS on the partition's own views with no router
+violation (run `top-route-3`), and a first partial `signoff run` of it
+(`top-signoff-1`: placement, macros, routing, structure, crossings, clocks,
+electrical and slack) passes placement, macros and routing and fails the
+others, as listed under open items. Its full sign-off run is open.
+The figures below name the run that gave them. The partition's layout comes
+from commit `89e20ec` (RTL of `1b7edb6`, unchanged since), its sign-off run
+from `cc8bf21`, and the top's layout from `b0f1e94`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, partition | no worse than -50 ps at placement | core_clk +132.9 ps (minimum period 867 ps), rx_clk minimum period 730 ps against 1,204.5 ps | `lane-place-4` |
-| Setup at SS with OCV, top | no worse than -50 ps at placement | core_clk -0.2 ps after the placement hook's repair (-22.7 ps in the ORFS stage report), rx_clk +12.7 ps, hclk +600 ps, against a stand-in partition view at its port budgets (estimate) | `top-place-4` |
-| Hold at SS and FF | 0 ps after the clock trees | partition +32.8 ps (SS) and +15.0 ps (FF) after global route, on earlier RTL; top not judged (ideal clocks) | `lane-cts-1` |
-| Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 33,731 placed standard cells with taps | `lane-place-4`, `record_marker_positions` |
-| Top cells (own logic) | about 19,000 planned, 38,000 setting | 37,938 at synthesis | `top-place-4` |
-| Utilization, partition | 58% | 57.8% | `lane-place-4` |
-| Utilization, top | 46% | 46.1% | `top-place-4` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `lane-signoff-2` |
+| Setup at SS with OCV, partition | 0 ps | +113.5 ps (sign-off, every mode and corner) | `lane-signoff-2` |
+| Hold at SS and FF, partition | 0 ps | +0.7 ps (sign-off, worst of both) | `lane-signoff-2` |
+| Setup at SS with OCV, top | 0 ps | setup passes in every mode and corner, against the partition's views (estimate) | `top-signoff-1` |
+| Hold at SS and FF, top | 0 ps | -11.7 ps at FF in func (9 endpoints); shift misses on the AHB crossings, output hold and hresetn removal | `top-signoff-1` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 539.0 ps and 124.0 ps (SS), 323.8 ps and 82.5 ps (FF), skew missed | `scripts/flat_timing.py` on `top-route-3` |
+| rx_clk insertion and skew, flat | 350 ps, 80 ps | 223.3 ps and 18.0 ps (SS) | `scripts/flat_timing.py` on `top-route-3` |
+| Gray-bus spread and delay | 150 ps, 700 ps | 41.3 ps and 85.9 ps on the routed partition (SS) | `scripts/gray_bus.tcl` on `lane-route-2` |
+| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL, on the placed netlists of both levels and on the partition's final netlist, over 9 locks and 16 later markers | `scripts/latency.py` |
+| Throughput | at most 12.8 cycles a codeword | 12.7985 (bench `workload`) | `lane-signoff-2` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.225% (VDD), 0.216% (VSS); top open | `lane-signoff-2` |
+| DRC, LVS | no class beyond a stock block's | partition passes; top not run yet (its detailed route has no router violation) | `lane-signoff-2`, `top-route-3` |
+| Utilization | partition 58%, top 46% | partition 57.8% placed, 62.5% routed (miss); top 46.6% placed, 53.4% at global route | `lane-route-2`, `top-grt-3` |
 | Channels between partitions | at most 10 um | 5.94 um | `top-place-4` |
-| Global-route overflow, top | 0 | 0 on every layer, 149 nets on M7 across the corridor, 821 on M6 over the SRAMs | `top-place-4` |
-| Throughput | at most 12.8 cycles a codeword | 12.7985 (bench `workload`) | `record_bench_mutants` |
-| Latency | at most 13 cycles, equal over eight relocks | 13 at nine relocks and sixteen later markers | `scripts/latency.py` (31e0196) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `record_bench_mutants` |
-| Gray-bus spread and delay | 150 ps and 700 ps | 11.5 ps and 70.2 ps at SS, ideal clocks, earlier placement | `scripts/gray_bus.tcl` |
-| SLVT share | at most 25% | 0% on both levels | `scripts/vt_share.py` |
-| Four-state reset simulation | no unknown control output | passes on the fdi_lane and fdi_top RTL | `scripts/reset_sim.py` |
-| Skew and insertion, core_clk and rx_clk | 100/600 ps, 80/350 ps flat | partition alone: core_clk 30/242 ps, rx_clk 16/194 ps; flat figure open | `lane-cts-1` |
-| Static IR drop | 0.5% partition, 2.5% top | open | |
-| DRC, LVS, antennas | clean | open: not routed | |
+| SLVT share | at most 25% | 0% in the partition | `scripts/vt_share.py` |
+| Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 37,506 routed | `lane-signoff-2` |
+| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,938 at synthesis, 62,659 at global route with about 20,000 hold buffers | `top-grt-3` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `lane-signoff-2`, `record_coverage` |
+| Mutants | 85% of all, 70% of control | partition 26 of 30 and 19 of 20 | `lane-signoff-2` |
+| Four-state reset simulation | no unknown control output | passes on the RTL of both levels and on the partition's final netlist | `scripts/reset_sim.py` |
+| Scan shift simulation | every chain | 16 partition chains (5,450 flops) on its final netlist; top open | `scripts/scan_shift.py` |
 
 Both levels synthesize to about twice their planned cell counts, so their
 outlines grew: the partition from the planned 95 x 67.5 um to
@@ -51,22 +58,31 @@ outlines grew: the partition from the planned 95 x 67.5 um to
 the value nearest the plan, and the count is reported as it is
 (`runs/record_marker_positions.rst`).
 
+![Routed partition](runs/fdi_lane_routed.png)
+
+The routed partition (run `lane-route-2`).
+
 ## Open items
 
-- Clock trees, detailed routing, GDS, the partition's timing views and the
-  full `signoff run` at both levels. The partition has been taken through
-  clock-tree synthesis and global route at RTL of 07:00 (commit `4a30437`,
-  before the last alignment fix): setup +92.3 ps and hold +32.8 ps at SS,
-  hold +15.0 ps at FF, core_clk insertion 242 ps with 30 ps skew, rx_clk
-  194 ps with 16 ps, no overflow. The top is placed against a stand-in
-  partition view.
-- Coverage has not been measured. Four mutants survive within the bars:
-  the SRAM write clock inverted (a word is never read in the cycle of its
-  write, so a zero-delay simulation cannot see it), `difference_locked`
-  stuck at 1 in one lock unit, the register file's `read_valid` stuck at 1
-  (it changes `ahb_hrdata` only outside read data phases, where the interface
-  leaves it free), and one stream pair of the duplicate-lane check
-  (`conflict_now`). Each still wants a better test.
+Each miss stands in `signoff/pending` with its figure.
+
+- The top's full `signoff run`. The partial run `top-signoff-1` shows hold
+  at FF 11.7 ps short in func, shift-mode misses where the AHB crossings and
+  ports become paths of one clock, 79 crossings without an entry, 16 unread
+  AHB inputs without a reason, and slew over 0.32 ns on 66 pins. About
+  20,000 hold buffers, mostly on scan-in paths between neighbouring flops,
+  take the top's utilization from 46.6% to 53.4%. Ordering the chains by
+  clock leaf after the tree would remove most of them.
+- Flat core_clk skew is 124.0 ps at SS against 100 ps: the top balanced its
+  tree to the partition view's mean insertion, and the partition's own
+  spread adds to the top's.
+- Flat timing and the Gray-bus delay across the hierarchy, and the scan
+  shift, reset and latency checks on the top's final netlist, are not run
+  yet.
+- The partition's utilization is 62.5% routed against 58%, because 2,408
+  hold buffers and the clock trees came after placement at 57.8%.
+- Five partition mutants survive within the bars (`runs/record_lane_signoff.rst`).
+- RTL freeze is not declared, because the top has not been through sign-off.
 - The lane bytes of the marker table are stand-ins until checked against
   IEEE 802.3, Clause 172 (`doc/interface.rst`, section 7).
 - The hresetn hold of the AHB request (review case S2) cannot be shown by a
@@ -84,13 +100,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/fdi_top.toml --only lock,design,bench,mutants`, the
-model's tests, the partition's flow through global placement with its CI
-checks and floorplan rules, and `signoff run --early` on the placed partition
-and on the top's synthesized netlist.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
+`--only lock,design,coverage` on the partition, the model's tests, the
+partition's flow through global placement with its CI checks and floorplan
+rules, and `signoff run --early` on the placed partition and on the top's
+synthesized netlist.
 
-Other targets: `make lane-place`, `make top-place`, `make top-route` (global
-route and the congestion map), and the checks in `scripts/README.rst`.
+`make signoff` builds both levels from the RTL to GDS, the partition's views
+in between and the top's views after, then runs `signoff run` on the
+partition and the top and every project check, and fails at the end if any
+check failed. It takes hours and runs outside CI. The stages are also
+available one by one: `make lane-place`, `lane-cts`, `lane-route`,
+`lane-final`, `lane-abstract` (LEF and Liberty of each corner in
+`build/fdi_lane/views`), `top-place`, `top-cts`, `top-grt`, `top-route`,
+`top-final`, `top-abstract`, `top-congestion` (global route of the placed
+top and its congestion map) and `top-power-sources` (bump feed points for the
+top's IR-drop run). The project checks are described in `scripts/README.rst`.
 
 ## Layout of the repository
 

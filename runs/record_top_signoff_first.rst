@@ -8,7 +8,8 @@ on the GDS of ``top-route-3`` (layout of commit b0f1e94), against the
 partition's views of ``lane-route-2``. Detailed routing of the top ended with
 no router violation after seven passes in 75 minutes on twelve threads
 (21,655, 2,675, 1,893, 38, 5, 5, 0). Drc, lvs, ir, power, bench on the
-netlist, equivalence and levels were left out of this run.
+netlist, equivalence and levels were left out of this run, and the clocks
+check had not finished when the run was stopped.
 
 .. code-block:: text
 

@@ -10,6 +10,7 @@ import random
 import re
 import subprocess
 import sys
+import time
 from collections import deque
 from pathlib import Path
 
@@ -17,8 +18,18 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
+SRAM_MODEL = ROOT / "sim" / "fakeregfile_128x64.sv"
 NETLIST = ROOT / "build" / "fdi_lane" / "results" / "asap7" / "fdi_lane" / "base" / "3_place.odb.v"
+TOP_NETLIST = ROOT / "build" / "fdi_top" / "results" / "asap7" / "fdi_top" / "base" / "6_final.v"
+LANE_NETLIST = ROOT / "build" / "fdi_lane" / "results" / "asap7" / "fdi_lane" / "base" / "6_final.v"
 WORK = ROOT / "build" / "fdi_lane" / "scan_shift"
+TOP_WORK = ROOT / "build" / "checks" / "scan_shift"
+
+# Top scan ports: its own chains first, then 16 for each partition
+PARTITION = "fdi_lane"
+PARTITIONS = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+TOP_CHAINS = 32
+LANE_CHAINS = 16
 
 SCAN_FLOP = re.compile(r"^SDF")
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
@@ -36,6 +47,8 @@ class ScanError(Exception):
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(" + IDENTIFIER + r")\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(" + IDENTIFIER + r"|\d+'[bh][0-9a-fA-FxXzZ]+)?\s*\)")
+BUS_PIN = re.compile(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", re.S)
+CONSTANT = re.compile(r"^(\d+)'[bh][0-9a-fA-FxXzZ]+$")
 ASSIGN = re.compile(r"^\s*assign\s+(" + IDENTIFIER + r")\s*=\s*(" + IDENTIFIER + r")\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 
@@ -45,15 +58,30 @@ def net_name(text):
     return text[1:] if text.startswith("\\") else text
 
 
+def bus_bits(pin, body):
+    """Bit pins of a concatenation, most significant first."""
+    nets = []
+    for item in body.split(","):
+        item = item.strip()
+        constant = CONSTANT.match(item)
+        nets += [None] * int(constant.group(1)) if constant else [net_name(item)]
+    return {f"{pin}[{len(nets) - 1 - index}]": net for index, net in enumerate(nets) if net}
+
+
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, blocks=()):
         text = path.read_text()
+        self.blocks = set(blocks)
         self.cells = {}
         self.loads = {}
         for master, name, body in INSTANCE.findall(text):
             if master in KEYWORDS:
                 continue
             pins = {pin: net_name(net) for pin, net in PIN.findall(body) if net}
+            # Partition buses are written as concatenations of single bits
+            if master in self.blocks:
+                for pin, bits in BUS_PIN.findall(body):
+                    pins.update(bus_bits(pin, bits))
             name = net_name(name)
             self.cells[name] = (master, pins)
             for pin, net in pins.items():
@@ -68,9 +96,13 @@ class Netlist:
     def scan_flops(self):
         return sorted(name for name, (master, _) in self.cells.items() if SCAN_FLOP.match(master))
 
+    def instances(self, master):
+        return sorted(name for name, (cell, _) in self.cells.items() if cell == master)
+
     def next_links(self, net, port):
-        """Scan inputs and the scan output reached from a net through buffers,
-        inverters and assignments, each with its inversion parity."""
+        """Scan inputs, partition scan inputs and the scan output reached from
+        a net through buffers, inverters and assignments, each with its
+        inversion parity."""
         found = []
         seen = {(net, 0)}
         queue = deque([(net, 0)])
@@ -84,6 +116,8 @@ class Netlist:
                 master, pins = self.cells[name]
                 if SCAN_FLOP.match(master) and pin == "SI":
                     found.append(("flop", name, parity))
+                elif master in self.blocks and pin.startswith("scan_in["):
+                    found.append(("block", (name, pin), parity))
                 elif pin == "A" and "Y" in pins and PASS_THROUGH.match(master):
                     steps.append((pins["Y"], parity))
                 elif pin == "A" and "Y" in pins and INVERTER.match(master):
@@ -94,8 +128,10 @@ class Netlist:
                     queue.append(step)
         return found
 
-    def trace(self, chain, scan_in, scan_out):
-        """Flops of one chain in shift order, and the chain's inversion parity."""
+    def trace(self, chain, scan_in, scan_out, enter=None):
+        """Flops of one chain in shift order, and the chain's inversion parity.
+        A partition on the way is passed to enter, which gives its flops, its
+        parity and the partition pin that the chain leaves by."""
         net = f"{scan_in}[{chain}]"
         port = f"{scan_out}[{chain}]"
         if net not in self.loads and net not in self.aliases:
@@ -107,12 +143,25 @@ class Netlist:
             links = self.next_links(net, port)
             if len(links) != 1:
                 where = flops[-1] if flops else net
-                names = ", ".join(name for _, name, _ in links) or "nothing"
+                names = ", ".join(name if kind != "block" else "/".join(name)
+                                  for kind, name, _ in links) or "nothing"
                 raise ScanError(f"chain {chain}: after {where} the shift path reaches {names}")
             kind, name, step_parity = links[0]
             parity ^= step_parity
             if kind == "port":
                 return flops, parity
+            if kind == "block":
+                instance, pin = name
+                if enter is None or name in visited:
+                    raise ScanError(f"chain {chain}: reaches {instance}/{pin} unexpectedly")
+                visited.add(name)
+                inner, inner_parity, exit_pin = enter(chain, instance, pin)
+                flops += [f"{instance}/{flop}" for flop in inner]
+                parity ^= inner_parity
+                net = self.cells[instance][1].get(exit_pin)
+                if net is None:
+                    raise ScanError(f"chain {chain}: {instance}/{exit_pin} is not connected")
+                continue
             if name in visited:
                 raise ScanError(f"chain {chain}: loops back to {name}")
             visited.add(name)
@@ -181,7 +230,78 @@ def run(command, log, timeout, cwd):
     return result.returncode
 
 
-def simulate(netlist, chains, cycles, work, timeout, seed):
+# Top testbench, written to the work folder
+TOP_BENCH = """\
+`timescale 1ns / 1ps
+
+module scan_shift_top_tb;
+
+  parameter int    CHAINS  = 96;
+  parameter int    CYCLES  = 600;
+  parameter string PATTERN = "pattern.hex";
+  parameter string TRACE   = "trace.txt";
+
+  logic scan_clk = 1'b0;
+
+  always #2.5 scan_clk = !scan_clk;
+
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+
+  // Functional clocks stay low, so every register shifts on scan_clk alone
+  fdi_top dut (
+    .rx_clk0    (1'b0),
+    .rx_clk1    (1'b0),
+    .rx_clk2    (1'b0),
+    .rx_clk3    (1'b0),
+    .rx_rst_n0  (1'b1),
+    .rx_rst_n1  (1'b1),
+    .rx_rst_n2  (1'b1),
+    .rx_rst_n3  (1'b1),
+    .rx_data0   (256'd0),
+    .rx_data1   (256'd0),
+    .rx_data2   (256'd0),
+    .rx_data3   (256'd0),
+    .core_clk   (1'b0),
+    .core_rst_n (1'b1),
+    .hclk       (1'b0),
+    .hresetn    (1'b1),
+    .ahb_hsel   (1'b0),
+    .ahb_haddr  (12'h000),
+    .ahb_htrans (2'b00),
+    .ahb_hwrite (1'b0),
+    .ahb_hsize  (3'b010),
+    .ahb_hwdata (32'h0000_0000),
+    .ahb_hready (1'b1),
+    .scan_clk   (scan_clk),
+    .scan_mode  (1'b1),
+    .scan_en    (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  logic [CHAINS-1:0] pattern [CYCLES];
+  integer            trace;
+
+  initial begin
+    $readmemh(PATTERN, pattern);
+    trace = $fopen(TRACE, "w");
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge scan_clk);
+      $fdisplay(trace, "%0d %b", cycle, scan_out);
+      scan_in = pattern[cycle];
+    end
+    @(negedge scan_clk);
+    $fdisplay(trace, "%0d %b", CYCLES, scan_out);
+    $fclose(trace);
+    $finish;
+  end
+
+endmodule
+"""
+
+
+def simulate(bench, netlists, chains, cycles, work, timeout, seed):
     rng = random.Random(seed)
     pattern = [[rng.getrandbits(1) for _ in range(chains)] for _ in range(cycles)]
     with open(work / "pattern.hex", "w") as out:
@@ -189,12 +309,13 @@ def simulate(netlist, chains, cycles, work, timeout, seed):
             value = sum(bit << chain for chain, bit in enumerate(word))
             out.write(f"{value:0{(chains + 3) // 4}x}\n")
 
+    top = re.search(r"^module\s+(\w+)", bench.read_text(), flags=re.M).group(1)
     image = work / "scan_shift.vvp"
-    command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(image),
-               f"-Pscan_shift_tb.CHAINS={chains}", f"-Pscan_shift_tb.CYCLES={cycles}",
-               f'-Pscan_shift_tb.PATTERN="{work / "pattern.hex"}"',
-               f'-Pscan_shift_tb.TRACE="{work / "trace.txt"}"',
-               str(BENCH), str(netlist)] + [str(path) for path in cell_models(work)]
+    command = ["iverilog", "-g2012", "-s", top, "-o", str(image),
+               f"-P{top}.CHAINS={chains}", f"-P{top}.CYCLES={cycles}",
+               f'-P{top}.PATTERN="{work / "pattern.hex"}"',
+               f'-P{top}.TRACE="{work / "trace.txt"}"',
+               str(bench)] + [str(path) for path in netlists] + [str(path) for path in cell_models(work)]
     if run(command, work / "iverilog.log", timeout, work) != 0:
         raise ScanError(f"Icarus could not compile the netlist, see {work / 'iverilog.log'}")
     trace = work / "trace.txt"
@@ -213,8 +334,16 @@ def simulate(netlist, chains, cycles, work, timeout, seed):
 
 
 def compare(chain, length, parity, pattern, outputs, cycles):
-    """Bit t - length of the pattern must leave the chain at sample t."""
+    """Bit t - length of the pattern must leave the chain at sample t. The
+    first rising edge comes before the first sample and shifts in the 0 that
+    scan_in starts with. Every flop starts unknown, so all samples before
+    that 0 must be X."""
     errors = []
+    for cycle in range(min(length, cycles + 1)):
+        expected = "x" if cycle < length - 1 else str(parity)
+        seen = outputs[cycle][chain]
+        if seen != expected:
+            errors.append(f"sample {cycle}: {seen}, expected {expected} before the pattern")
     for cycle in range(length, cycles + 1):
         expected = str(pattern[cycle - length][chain] ^ parity)
         seen = outputs[cycle][chain]
@@ -223,47 +352,118 @@ def compare(chain, length, parity, pattern, outputs, cycles):
     return errors
 
 
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+
+def lane_chains(netlist, count, failures):
+    chains = {}
+    for chain in range(count):
+        try:
+            chains[chain] = netlist.trace(chain, "scan_in", "scan_out")
+        except ScanError as error:
+            failures.append(str(error))
+    on_chains = {flop for flops, _ in chains.values() for flop in flops}
+    off_chains = [flop for flop in netlist.scan_flops() if flop not in on_chains]
+    if off_chains:
+        failures.append(f"{len(off_chains)} scan flops are on no chain, {off_chains[0]} first")
+    return chains
+
+
+def top_chains(top, lane, count, failures):
+    """Top chains 0 to 31 stay in the top. Chain 32 + 16N + k runs through
+    chain k of partition N, which is traced once in the partition's netlist."""
+    found = top.instances(PARTITION)
+    if found != list(PARTITIONS):
+        raise ScanError(f"the top holds {PARTITION} instances {', '.join(found) or 'none'}, "
+                        f"expected {', '.join(PARTITIONS)}")
+    if count != TOP_CHAINS + LANE_CHAINS * len(PARTITIONS):
+        raise ScanError(f"the top has {TOP_CHAINS + LANE_CHAINS * len(PARTITIONS)} chains, not {count}")
+
+    lane_failures = []
+    inner = lane_chains(lane, LANE_CHAINS, lane_failures)
+    failures += [f"{PARTITION} {failure}" for failure in lane_failures]
+
+    def enter(chain, instance, pin):
+        index = chain - TOP_CHAINS
+        expected = (PARTITIONS[index // LANE_CHAINS], f"scan_in[{index % LANE_CHAINS}]") if index >= 0 else None
+        if (instance, pin) != expected:
+            raise ScanError(f"chain {chain}: reaches {instance}/{pin}, expected "
+                            f"{'/'.join(expected) if expected else 'no partition'}")
+        k = index % LANE_CHAINS
+        if k not in inner:
+            raise ScanError(f"chain {chain}: chain {k} of {PARTITION} is broken")
+        flops, parity = inner[k]
+        return flops, parity, f"scan_out[{k}]"
+
+    chains = {}
+    for chain in range(count):
+        try:
+            chains[chain] = top.trace(chain, "scan_in", "scan_out", enter)
+        except ScanError as error:
+            failures.append(str(error))
+    on_chains = {flop for flops, _ in chains.values() for flop in flops}
+    off_chains = [flop for flop in top.scan_flops() if flop not in on_chains]
+    for instance in PARTITIONS:
+        off_chains += [f"{instance}/{flop}" for flop in lane.scan_flops() if f"{instance}/{flop}" not in on_chains]
+    if off_chains:
+        failures.append(f"{len(off_chains)} scan flops are on no chain, {off_chains[0]} first")
+    return chains
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the lane partition netlist in Icarus")
-    parser.add_argument("--netlist", type=Path, default=NETLIST, help="placed and stitched gate netlist")
-    parser.add_argument("--chains", type=int, default=16, help="number of scan_in and scan_out bits")
+    parser = argparse.ArgumentParser(description="Scan shift simulation of a gate netlist in Icarus")
+    parser.add_argument("--level", choices=("fdi_lane", "fdi_top"), default="fdi_lane")
+    parser.add_argument("--netlist", type=Path, help="stitched gate netlist of the level "
+                        "(placed partition, or the top's final netlist)")
+    parser.add_argument("--lane-netlist", type=Path, default=LANE_NETLIST,
+                        help="partition netlist linked into the top (fdi_top only)")
+    parser.add_argument("--chains", type=int, help="number of scan_in and scan_out bits (16 or 96)")
     parser.add_argument("--max-length", type=int, default=600, help="longest chain allowed")
     parser.add_argument("--extra", type=int, default=48, help="cycles compared beyond the longest chain")
-    parser.add_argument("--work", type=Path, default=WORK, help="folder for models, pattern and logs")
+    parser.add_argument("--work", type=Path, help="folder for models, pattern and logs")
     parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per tool run")
     args = parser.parse_args()
-    args.netlist = args.netlist.resolve()
-    args.work = args.work.resolve()
+    top_level = args.level == "fdi_top"
+    args.netlist = (args.netlist or (TOP_NETLIST if top_level else NETLIST)).resolve()
+    args.lane_netlist = args.lane_netlist.resolve()
+    args.work = (args.work or (TOP_WORK if top_level else WORK)).resolve()
+    args.chains = args.chains or (TOP_CHAINS + LANE_CHAINS * len(PARTITIONS) if top_level else LANE_CHAINS)
 
     failures = []
     try:
-        if not args.netlist.exists():
-            raise ScanError(f"missing netlist {args.netlist}")
+        netlists = [args.netlist] + ([args.lane_netlist] if top_level else [])
+        for path in netlists:
+            if not path.exists():
+                raise ScanError(f"missing netlist {path}")
         args.work.mkdir(parents=True, exist_ok=True)
-        netlist = Netlist(args.netlist)
+        started = time.time()
 
         # Chains from the netlist
-        chains = {}
-        for chain in range(args.chains):
-            try:
-                chains[chain] = netlist.trace(chain, "scan_in", "scan_out")
-            except ScanError as error:
-                failures.append(str(error))
-        on_chains = {flop for flops, _ in chains.values() for flop in flops}
-        off_chains = [flop for flop in netlist.scan_flops() if flop not in on_chains]
-        if off_chains:
-            failures.append(f"{len(off_chains)} scan flops are on no chain, {off_chains[0]} first")
+        if top_level:
+            print(f"top {args.netlist}\npartition {args.lane_netlist}")
+            top = Netlist(args.netlist, blocks=[PARTITION])
+            lane = Netlist(args.lane_netlist)
+            chains = top_chains(top, lane, args.chains, failures)
+            bench = args.work / "scan_shift_top_tb.sv"
+            bench.write_text(TOP_BENCH)
+            netlists.append(SRAM_MODEL)
+        else:
+            print(f"partition {args.netlist}")
+            chains = lane_chains(Netlist(args.netlist), args.chains, failures)
+            bench = BENCH
         for chain, (flops, _) in chains.items():
             if len(flops) > args.max_length:
                 failures.append(f"chain {chain} holds {len(flops)} flops, over {args.max_length}")
             if not flops:
                 failures.append(f"chain {chain} holds no flop")
+        traced = time.time()
 
         # Shift
         longest = max((len(flops) for flops, _ in chains.values()), default=0)
         cycles = longest + args.extra
-        pattern, outputs = simulate(args.netlist, args.chains, cycles, args.work, args.timeout, args.seed)
+        pattern, outputs = simulate(bench, netlists, args.chains, cycles, args.work, args.timeout, args.seed)
 
         print(f"{'chain':>5} {'flops':>6} {'inverted':>8}  result")
         for chain in range(args.chains):
@@ -276,8 +476,9 @@ def main():
                   f"{'PASS' if not errors else f'FAIL ({len(errors)} samples)'}")
             if errors:
                 failures.append(f"chain {chain}: {len(errors)} wrong samples, {errors[0]}")
-        print(f"{sum(len(flops) for flops, _ in chains.values())} flops on "
-              f"{len(chains)} chains, {cycles} shift cycles")
+        print(f"{sum(len(flops) for flops, _ in chains.values())} flops on {len(chains)} of "
+              f"{args.chains} chains, longest {longest}, {cycles} shift cycles")
+        print(f"trace {traced - started:.0f} s, build and simulation {time.time() - traced:.0f} s")
     except ScanError as error:
         failures.append(str(error))
 

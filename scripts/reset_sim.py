@@ -103,7 +103,7 @@ def cell_models(work):
 # -----------------------------------------------------------------------------
 
 def simulate(level, netlists, args):
-    work = SCRATCH / level
+    work = args.work / level
     work.mkdir(parents=True, exist_ok=True)
     if netlists:
         missing = [str(path) for path in netlists if not path.exists()]
@@ -145,7 +145,9 @@ def main():
     parser.add_argument("--cycles", type=int, default=50, help="core_clk cycles checked after release")
     parser.add_argument("--reset-cycles", type=int, default=8, help="hclk cycles with every reset asserted")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per tool run")
+    parser.add_argument("--work", type=Path, default=SCRATCH, help="folder for models and logs")
     args = parser.parse_args()
+    args.work = args.work.resolve()
 
     levels = ["fdi_top", "fdi_lane"] if args.level == "both" else [args.level]
     if args.netlist and len(levels) > 1:

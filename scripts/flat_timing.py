@@ -115,7 +115,7 @@ write_spef {spef}
 """
 
 
-def export_level(level, stage, timeout):
+def export_level(level, stage, timeout, scratch):
     """Return the netlist, the SPEF or None, and a note on the parasitics."""
     results = results_dir(level)
     if stage == "synth":
@@ -129,7 +129,7 @@ def export_level(level, stage, timeout):
     odb = results / STAGES[stage]
     if not odb.exists():
         raise CheckError(f"{level} has no {odb.name} in {results}")
-    work = SCRATCH / f"{level}_{stage}"
+    work = scratch / f"{level}_{stage}"
     work.mkdir(parents=True, exist_ok=True)
     netlist = work / f"{level}.v"
     spef = work / f"{level}.spef"
@@ -159,9 +159,9 @@ def export_level(level, stage, timeout):
 # Sessions
 # -----------------------------------------------------------------------------
 
-def session(check, mode, corner, design, limits, timeout):
+def session(check, mode, corner, design, limits, timeout, scratch):
     label = CHECKS[check]["label"]
-    work = SCRATCH / "sessions"
+    work = scratch / "sessions"
     work.mkdir(parents=True, exist_ok=True)
     log = work / f"{check}_{design['level']}_{mode}_{corner}.log"
     env = dict(os.environ,
@@ -215,7 +215,9 @@ def main():
     parser.add_argument("--limit", action="append", default=[], metavar="NAME=VALUE",
                         help="replace one limit of the check (to see it fail)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per tool run")
+    parser.add_argument("--work", type=Path, default=SCRATCH, help="folder for exports and session logs")
     args = parser.parse_args()
+    args.work = args.work.resolve()
 
     try:
         limits = dict(item.split("=", 1) for item in args.limit)
@@ -249,7 +251,7 @@ def main():
                     stage = latest_stage(level)
                 elif not stage_exists(level, stage):
                     raise CheckError(f"{level} has not reached {stage} in {results_dir(level)}")
-                netlist, spef, note = export_level(level, stage, args.timeout)
+                netlist, spef, note = export_level(level, stage, args.timeout, args.work)
             stages.append(f"{level} at {stage}")
             print(f"{level:9} stage {stage:9} netlist {netlist}")
             print(f"{'':9} parasitics {note}")
@@ -269,7 +271,7 @@ def main():
         all_results, all_failures = [], []
         for mode in modes:
             for corner in args.corners:
-                results, failures = session(args.check, mode, corner, design, limits, args.timeout)
+                results, failures = session(args.check, mode, corner, design, limits, args.timeout, args.work)
                 all_results += results
                 all_failures += failures
     except CheckError as error:

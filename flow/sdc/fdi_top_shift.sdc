@@ -59,3 +59,31 @@ set_input_delay  {*}[at_mean_arrival scan_clk] -max 2000.0 $held_inputs
 set_input_delay  {*}[at_mean_arrival scan_clk] -min 0.0    $held_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 2000.0 $ignored_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0    $ignored_outputs
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# The raw resets stay asynchronous in shift. Into the reset synchronizers of
+# the top and the partitions they are bounded like a crossing and have no hold
+# check. The address phase registers take hresetn as a synchronous reset and
+# keep theirs.
+set_max_delay 700.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_false_path -hold -from [get_ports hresetn] \
+                     -to   [get_cells {u_ahb_regs.u_bus_reset.stage* u_ahb_regs.u_reg_bus_reset.stage*}]
+
+# -----------------------------------------------------------------------------
+# Register slave crossings
+# -----------------------------------------------------------------------------
+
+# In function these paths cross between hclk and core_clk and have no hold
+# check. In shift both trees carry scan_clk, so they become paths of one
+# clock, with the hclk tree about 300 ps ahead. Every capture flop here is on
+# a chain and loads SI while scan_en is 1, so the D input is never taken. The
+# scan shift simulation starts every flop unknown and still shifts every
+# chain exactly.
+set_false_path -hold -from [get_cells {u_ahb_regs.request_*}] \
+                     -to   [get_cells {u_ahb_regs.u_request_sync.stage1* u_ahb_regs.access_*}]
+set_false_path -hold -from [get_cells {u_ahb_regs.reg_ack* u_ahb_regs.reg_flush* u_ahb_regs.reg_ready_delay* u_ahb_regs.reg_rdata*}] \
+                     -to   [get_cells {u_ahb_regs.u_ack_sync.stage1* u_ahb_regs.u_flush_sync.stage1* u_ahb_regs.u_ready_sync.stage1* u_ahb_regs.ahb_hrdata*}]

@@ -105,6 +105,52 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 top_report 4_cts_top_before_repair
 
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder balances a partition pin against the longest clock tree
+# path of its view, falling edge included, which left the partitions'
+# registers about 75 ps ahead of the top's and the flat skew at 124 ps. Each
+# partition's core_clk pin gets buffers of its own until the pin's arrival
+# plus the view's mean rising insertion reaches the mean arrival of the top's
+# registers at the slow corner.
+proc core_register_mean {corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {[dict exists $corners $corner]} {
+      lappend times [dict get $corners $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set dbu       [$block getDbUnitsPerMicron]
+set insertion [view_insertion slow core_clk mid]
+set target    [core_register_mean slow]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set pin   u_lane$lane/core_clk
+  set count 0
+  while {1} {
+    sta::worst_slack_cmd max
+    set lack [expr {$target - [arrival_at $pin core_clk slow] - $insertion}]
+    if {$lack < 8e-12 || $count == 10} {
+      break
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    lassign [centre [$iterm getBBox]] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name lane${lane}_clock_delay_$count -net_name lane${lane}_clock_delay_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  utl::info FLW 961 "$pin: $count delay buffers, [format %.1f [expr {$lack * 1e12}]] ps short of the top's\
+    register mean of [format %.1f [expr {$target * 1e12}]] ps."
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Nearly every scan input needs a hold buffer, about 10,000 on the top, which
 # is more than the default cap of 20% of the instances.
 repair_timing_helper -max_buffer_percent 40

@@ -17,7 +17,7 @@ set report $::env(REPORTS_DIR)/3_place_timing.rpt
 # of the balanced tree.
 source [file join [file dirname [info script]] report.tcl]
 foreach pin {core_clk rx_clk} {
-  set_clock_latency [expr {-[view_insertion slow $pin] * 1e12}] [get_pins u_lane*/$pin]
+  set_clock_latency [expr {-[view_insertion slow $pin mid] * 1e12}] [get_pins u_lane*/$pin]
 }
 
 # The paths from the partitions' outputs miss by far more than the stock flow

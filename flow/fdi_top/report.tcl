@@ -8,9 +8,11 @@ if {![namespace exists ::clock_arrival]} {
   source /opt/signoff/sdc.tcl
 }
 
-# Insertion of a partition clock pin at one corner, in seconds, from the
-# clock tree path arcs of the partition's timing view
-proc view_insertion {corner pin} {
+# Rising-edge insertion of a partition clock pin at one corner, in seconds,
+# from the clock tree path arcs of the partition's timing view. Its registers
+# are rising-edge, so the falling values are left out. kind is min, max or
+# mid, the midpoint that stands for the registers' mean.
+proc view_insertion {corner pin {kind max}} {
   set variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
   foreach path $::env($variable) {
     if {[string match *fdi_lane* [file tail $path]]} {
@@ -28,14 +30,19 @@ proc view_insertion {corner pin} {
       if {[regexp -indices {\n\s*(pin|bus)\s*\(} $body next]} {
         set body [string range $body 0 [lindex $next 0]]
       }
-      set worst 0.0
-      foreach {match kind} [regexp -all -inline {timing_type\s*:\s*(max_clock_tree_path)} $body] {
-        set start [string first $match $body]
-        foreach {all value} [regexp -all -inline {values\s*\(\s*"([-0-9.eE+]+)"} [string range $body $start [expr {$start + 400}]]] {
-          set worst [expr {max($worst, $value * $unit)}]
+      set found [dict create]
+      foreach side {min max} {
+        set start [string first "timing_type : ${side}_clock_tree_path" $body]
+        if {$start < 0 || ![regexp {cell_rise\s*\(\s*\w+\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} \
+                               [string range $body $start [expr {$start + 400}]] -> value]} {
+          utl::error FLW 960 "No rising ${side}_clock_tree_path arc for $pin in [file tail $path]."
         }
+        dict set found $side [expr {$value * $unit}]
       }
-      return $worst
+      if {$kind eq "mid"} {
+        return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+      }
+      return [dict get $found $kind]
     }
   }
   return 0.0
@@ -103,7 +110,7 @@ proc top_report {name} {
       set partition_pins {}
       set partition_sinks {}
       set pin_name [expr {$clock eq "core_clk" ? "core_clk" : "rx_clk"}]
-      set insertion [view_insertion $corner $pin_name]
+      set insertion [view_insertion $corner $pin_name mid]
       for {set lane 0} {$lane < 4} {incr lane} {
         set time [arrival_at "u_lane$lane/$pin_name" $clock $corner]
         if {$time ne ""} {

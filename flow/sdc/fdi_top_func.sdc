@@ -153,10 +153,13 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0.0   [get_ports {scan_out[31]}]
 # Counted from the clock's edge, as the core reset is
 set_input_delay -clock hclk 0.0 [get_ports hresetn]
 
-# The raw bus reset is asynchronous and reaches only reset synchronizers, so
-# it is bounded like a crossing and has no hold check.
+# The raw bus reset is asserted asynchronously, so it is bounded like a
+# crossing. Into the reset synchronizers it has no hold check. The address
+# phase registers take it as a synchronous reset, because the fabric releases
+# it on an hclk edge, so those paths keep their hold check.
 set_max_delay 700.0 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn] \
+                     -to   [get_cells {u_ahb_regs.u_bus_reset.stage* u_ahb_regs.u_reg_bus_reset.stage*}]
 
 # -----------------------------------------------------------------------------
 # Crossings between hclk and core_clk

@@ -507,9 +507,19 @@ partition footprints. At the planned outline that area is 44,536 - 4 x 6,412
 
 core_clk enters on the north edge above the write channel, and its tree runs
 south along the write channel to each partition's ``core_clk`` pin, the SRAMs
-and the top's registers. The top's tree is balanced to the insertion that each
-partition's timing view gives, and the SRAM clock pins hang on the register
-tree. Each rx_clkN enters on the west edge at its partition's height, so its
+and the top's registers. The tree builder balances a partition pin against the
+longest clock tree path of its view, falling edge included, which leaves the
+partition's registers ahead of the top's. Buffers are therefore added ahead
+of each partition's ``core_clk`` pin after the tree is built, until the pin's
+arrival plus the midpoint of the view's rising minimum and maximum insertion
+meets the mean arrival of the top's registers at the slow corner. The SRAM
+clock pins hang on the register tree.
+
+In shift, scan_clk reaches each domain through its own clock mux. The hclk
+and rx_clkN trees are much shorter than core_clk's, so the routed top gets
+buffers ahead of the scan input of the hclk and rx muxes until each group's
+mean arrival meets that of the core_clk registers. This leaves the functional
+clocks unchanged. Each rx_clkN enters on the west edge at its partition's height, so its
 tree is local to the EB write side. Clock nets route at minimum width with
 double spacing on M4 and M5 inside the partition and on M4 to M7 at the top,
 because double width is not a legal width on those layers (review finding
@@ -558,33 +568,43 @@ The M8 and M9 straps are derived as follows, at VDD = 0.7 V.
 3. 1.0% of the supply (7 mV) is given to the mesh, and the remaining 1.5% to
    the vias, the M5 to M7 straps and the rails below it. At 1.6 W/mm2 (J =
    2.29 A/mm2) this needs R_eff below 11 ohm/sq.
-4. The PDK gives no resistance for M8 and M9. The sheet resistance is taken
-   as 0.3 ohm/sq, an estimate scaled by pitch from the kit's RC figures for M6
-   and M7 (about 0.38 ohm/sq on a 64 nm pitch against 80 nm for M8 and M9).
-   For straps of width w on a pitch p per rail, R_eff = 0.3 x p / w.
-5. Straps of 0.5 um on a 5.12 um pitch per rail (64 tracks of 0.08 um), with
-   VDD and VSS straps 2.56 um apart, give p / w = 10.2 and R_eff = 3.1 ohm/sq.
-   Each 16 um pad then covers at least three straps of its rail in each
-   direction, so the feed is spread as assumed, and the straps take 20% of
-   each layer.
+4. The PDK gives no resistance for M8 and M9. The sign-off analysis takes
+   0.401 ohm/sq for both. For straps of width w on a pitch p per rail,
+   R_eff = 0.401 x p / w.
+5. Straps of 1.4 um on a 5.0 um pitch per rail, with VDD and VSS straps
+   2.5 um apart, give p / w = 3.6 and R_eff = 1.43 ohm/sq. The width stays
+   within the layers' 2.0 um maximum, and the 1.1 um gap keeps to the 1.0 um
+   spacing of wide metal. Each 16 um pad covers three straps of its rail in
+   each direction, so the feed is spread as assumed. The straps take 56% of
+   each layer, which carries no signal.
 
-The resulting mesh drop is given below for the floor of 1.6 W/mm2 and for two
+The resulting mesh drop is given below for the floor of 1.6 W/mm2 and for
 denser cases.
 
 =========================================  =============  ============  ==========
 Case                                       Density        Current a     Mesh drop
                                            (W/mm2)        bump (mA)
 =========================================  =============  ============  ==========
-floor of the derivation                    1.6            5.7           0.28%
-SRAMs (1.1) and register clock pins        2.2            7.9           0.38%
-bump cells over the SRAM columns           4.6            16.6          0.80%
+floor of the derivation                    1.6            5.7           0.13%
+SRAMs (1.1) and register clock pins        2.2            7.9           0.18%
+average of the routed top, partitions in   4.1            14.6          0.34%
+bump cells over the SRAM columns           4.6            16.6          0.37%
 =========================================  =============  ============  ==========
 
-The SRAMs alone draw 16 x 3 mW = 48 mW over the top's 0.0445 mm2, which is
-1.1 W/mm2, and the register clock pins draw about as much again. Over the
+The SRAMs alone draw 16 x 3 mW = 48 mW, and the register clock pins draw
+about as much again. The first drop analysis of the routed top gave 248 mW
+over its 0.0603 mm2, partitions included, which is the third row. Over the
 SRAM columns a bump cell holds 838 um2 of SRAM at 10.7 W/mm2, which gives the
-last row. All three cases stay within the mesh's 1.0%. The figures rest on
-the estimated sheet resistance and are checked by signoff's ir check.
+last row.
+
+The same analysis put the SRAM pins 4.8% below the supply, against 2.5%,
+with the logic beside the SRAM columns near 2.7% and the rest of the top
+under 1.8%. An SRAM draws 4.3 mA through two M5 straps and the M6 straps
+that cross it, and with M7 pairs every 21.6 um the current ran up to 11 um
+along M6 (1.3 ohm/um) to reach M7. M7 pairs therefore stand every 10.8 um,
+which halves that run and doubles the M7 to M8 connections, and the M8 and M9
+straps above replace 1.6 um straps on a 10 um pitch (R_eff = 2.5 ohm/sq).
+The result is checked by signoff's ir check.
 
 8 Constraints
 =============

@@ -9,15 +9,19 @@
 # end if any did. Each check writes its log to build/signoff_checks.
 
 CHECKS_LOG   := build/signoff_checks
-LANE_FINAL_V := $(LANE_RESULTS)/6_final.v
-TOP_FINAL_V  := $(TOP_RESULTS)/6_final.v
+LANE_FINAL_V    := $(LANE_RESULTS)/6_final.v
+LANE_FINAL_SPEF := $(LANE_RESULTS)/6_final.spef
+TOP_FINAL_V     := $(ECO_RESULTS)/6_final.v
+TOP_FINAL_SPEF  := $(ECO_RESULTS)/6_final.spef
+FINAL_NETLISTS  := --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_FINAL_SPEF) \
+                   --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_FINAL_SPEF)
 
 .PHONY: signoff signoff-build signoff-checks
 signoff: signoff-build
 	$(MAKE) --no-print-directory -k signoff-checks
 
 signoff-build:
-	$(MAKE) --no-print-directory lane-final lane-abstract top-final top-abstract
+	$(MAKE) --no-print-directory lane-final lane-abstract top-eco top-abstract
 
 # -----------------------------------------------------------------------------
 # Sign-off command
@@ -40,24 +44,27 @@ check-signoff-top: check-signoff-lane
 
 PROJECT_CHECKS := check-flat-timing check-clock-tree check-gray-bus check-vt-share \
                   check-utilization-lane check-utilization-top check-reset-rtl \
-                  check-reset-netlist check-latency check-scan-lane
+                  check-reset-netlist check-latency check-scan-lane check-scan-top
 
 .PHONY: $(PROJECT_CHECKS)
 check-flat-timing:
 	mkdir -p $(CHECKS_LOG)
-	python3 scripts/flat_timing.py --stage final | tee $(CHECKS_LOG)/flat_timing.log
+	python3 scripts/flat_timing.py --stage final $(FINAL_NETLISTS) | tee $(CHECKS_LOG)/flat_timing.log
 
 check-clock-tree:
 	mkdir -p $(CHECKS_LOG)
-	python3 scripts/flat_timing.py --check clock_tree --stage final | tee $(CHECKS_LOG)/clock_tree.log
+	python3 scripts/flat_timing.py --check clock_tree --stage final $(FINAL_NETLISTS) \
+	  | tee $(CHECKS_LOG)/clock_tree.log
 
 check-gray-bus:
 	mkdir -p $(CHECKS_LOG)
-	python3 scripts/flat_timing.py --check gray_bus --stage final | tee $(CHECKS_LOG)/gray_bus.log
+	python3 scripts/flat_timing.py --check gray_bus --stage final $(FINAL_NETLISTS) \
+	  | tee $(CHECKS_LOG)/gray_bus.log
 
 check-vt-share:
 	mkdir -p $(CHECKS_LOG)
-	python3 scripts/vt_share.py --stage final | tee $(CHECKS_LOG)/vt_share.log
+	python3 scripts/vt_share.py --levels fdi_lane --file $(LANE_FINAL_V) | tee $(CHECKS_LOG)/vt_share_lane.log
+	python3 scripts/vt_share.py --levels fdi_top --file $(TOP_FINAL_V) | tee $(CHECKS_LOG)/vt_share_top.log
 
 check-utilization-lane:
 	mkdir -p $(CHECKS_LOG)
@@ -66,7 +73,7 @@ check-utilization-lane:
 
 check-utilization-top:
 	mkdir -p $(CHECKS_LOG)
-	CHECK_LEVEL=$(TOP) CHECK_STAGE=final openroad -no_init -exit scripts/utilization.tcl \
+	CHECK_LEVEL=$(TOP) CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/utilization.tcl \
 	  | tee $(CHECKS_LOG)/utilization_top.log
 
 check-reset-rtl:
@@ -83,11 +90,18 @@ check-reset-netlist:
 check-latency:
 	mkdir -p $(CHECKS_LOG)
 	python3 scripts/latency.py | tee $(CHECKS_LOG)/latency.log
+	python3 scripts/latency.py --lane-netlist $(LANE_FINAL_V) --top-netlist $(TOP_FINAL_V) \
+	  | tee $(CHECKS_LOG)/latency_final.log
 
 check-scan-lane:
 	mkdir -p $(CHECKS_LOG)
 	python3 scripts/scan_shift.py --netlist $(LANE_FINAL_V) --work build/$(LANE)/scan_shift_final \
 	  | tee $(CHECKS_LOG)/scan_lane.log
+
+check-scan-top:
+	mkdir -p $(CHECKS_LOG)
+	python3 scripts/scan_shift.py --level $(TOP) --netlist $(TOP_FINAL_V) --lane-netlist $(LANE_FINAL_V) \
+	  --work build/$(TOP)/scan_shift_final | tee $(CHECKS_LOG)/scan_top.log
 
 signoff-checks: $(SIGNOFF_CHECKS) $(PROJECT_CHECKS)
 

@@ -21,3 +21,5 @@ top-coverage-1,fdi_top,f187a4e,RTL bench with coverage and mutants,-,-,-,-,-,-,-
 lane-coverage-1,fdi_lane,f187a4e,RTL bench with coverage and mutants,-,-,-,-,-,-,-
 top-route-3,fdi_top,b0f1e94,detailed route (routed partition views),+27.8 (global route),0,+4.0 (SS) / -9.7 (FF) at global route,0,0 after 7 passes (75 min on 12 threads),"13,087 with SRAMs",53.4%
 top-signoff-1,fdi_top,b0f1e94,partial sign-off run on the routed top,+0.3 (final report),0,-11.7 (FF func); shift misses to -301.6,0,0 (router),"13,087 with SRAMs",53.4% at global route
+top-layout-1,fdi_top,2f32656,"sign-off drc, lvs, grid, power, ir on top-route-3",-,-,-,-,pass (126 of 630 windows),-,-
+top-old-full,fdi_top,b545109,full sign-off run on top-route-3,-2556 (shift setup of core_rst_n),-,-50.7 (SS func); shift output hold -193.6,0,pass,"8,593",-

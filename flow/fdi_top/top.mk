@@ -66,6 +66,42 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_1_grt.
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256 | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# -----------------------------------------------------------------------------
+# ECO on the routed top
+# -----------------------------------------------------------------------------
+
+# Two sessions on the routed database, one for each mode's SDC, then the
+# routing of the changes and the stock final steps, in the variant eco. The
+# stamp covers the scripts, both SDCs and the routed top's own stamp.
+ECO_RESULTS := build/$(TOP)/results/asap7/$(TOP)/eco
+ECO_STAMP   := $(TOP_STAMPS)/eco.sha256
+ECO_INPUTS  := flow/$(TOP)/eco_load.tcl flow/$(TOP)/eco_shift.tcl flow/$(TOP)/eco_func.tcl \
+               flow/$(TOP)/report.tcl flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc
+ECO_ORFS    := $(TOP_ORFS) FLOW_VARIANT=eco
+
+.PHONY: top-eco-stamp
+top-eco-stamp: $(TOP_STAMPS)/final.sha256
+	mkdir -p $(ECO_RESULTS)
+	cat $(ECO_INPUTS) $(TOP_STAMPS)/final.sha256 | sha256sum > $(ECO_STAMP).new
+	if cmp -s $(ECO_STAMP).new $(ECO_STAMP); then rm $(ECO_STAMP).new; else mv $(ECO_STAMP).new $(ECO_STAMP); fi
+
+$(ECO_STAMP): top-eco-stamp ;
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMP) | $(TOP_RESULTS)/6_final.gds
+	ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	ECO_SDC=$(CURDIR)/flow/sdc/$(TOP)_shift.sdc ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_shift.odb \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift
+	ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/6_eco_shift.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+	ECO_SDC=$(CURDIR)/flow/sdc/$(TOP)_func.sdc ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_route.odb \
+	  $(ECO_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_func.tcl RUN_LOG_NAME_STEM=6_eco_func
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: top-eco
+top-eco: $(ECO_RESULTS)/6_final.gds
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -79,12 +115,12 @@ top-final:     $(TOP_RESULTS)/6_final.gds
 TOP_VIEWS := build/$(TOP)/views
 
 .PHONY: top-abstract
-top-abstract: $(TOP_RESULTS)/6_final.gds
+top-abstract: $(ECO_RESULTS)/6_final.gds
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) \
 	  SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  LANE_ABSTRACT=$(CURDIR)/$(LANE_VIEWS) \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner; \
 	done
 
 # -----------------------------------------------------------------------------

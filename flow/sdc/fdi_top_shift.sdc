@@ -52,7 +52,7 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0    [get_ports scan_out*]
 
 # The tester holds the functional inputs and ignores the outputs while it
 # shifts. They keep the chain budget, so no register pin is left unclocked.
-set held_inputs [get_ports {rx_rst_n* rx_data* core_rst_n hresetn ahb_hsel ahb_haddr* ahb_htrans* \
+set held_inputs [get_ports {rx_data* ahb_hsel ahb_haddr* ahb_htrans* \
                             ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ignored_outputs [get_ports {fec0_* fec1_* ahb_hreadyout ahb_hrdata* ahb_hresp pm_*}]
 set_input_delay  {*}[at_mean_arrival scan_clk] -max 2000.0 $held_inputs
@@ -64,14 +64,16 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0    $ignored_outputs
 # Resets
 # -----------------------------------------------------------------------------
 
-# The raw resets stay asynchronous in shift. Into the reset synchronizers of
-# the top and the partitions they are bounded like a crossing and have no hold
-# check. The address phase registers take hresetn as a synchronous reset and
-# keep theirs.
+# The raw resets count from the clock's edge, as in function, because the
+# bound below ignores clock latency.
+set_input_delay -clock scan_clk 0.0 [get_ports {core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+
+# The raw resets stay asynchronous in shift and reach the reset synchronizers
+# of the top and the partitions, so they are bounded like a crossing and have
+# no hold check. hresetn also reaches the address phase registers, where the
+# tester holds it released while the chains shift.
 set_max_delay 700.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-set_false_path -hold -from [get_ports hresetn] \
-                     -to   [get_cells {u_ahb_regs.u_bus_reset.stage* u_ahb_regs.u_reg_bus_reset.stage*}]
+set_false_path -hold -from [get_ports {core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 
 # -----------------------------------------------------------------------------
 # Register slave crossings
@@ -79,10 +81,10 @@ set_false_path -hold -from [get_ports hresetn] \
 
 # In function these paths cross between hclk and core_clk and have no hold
 # check. In shift both trees carry scan_clk, so they become paths of one
-# clock, with the hclk tree about 300 ps ahead. Every capture flop here is on
-# a chain and loads SI while scan_en is 1, so the D input is never taken. The
-# scan shift simulation starts every flop unknown and still shifts every
-# chain exactly.
+# clock between two trees that are balanced only within themselves. Every
+# capture flop here is on a chain and loads SI while scan_en is 1, so the D
+# input is never taken. The scan shift simulation of the top's netlist
+# starts every flop unknown and still shifts every chain exactly.
 set_false_path -hold -from [get_cells {u_ahb_regs.request_*}] \
                      -to   [get_cells {u_ahb_regs.u_request_sync.stage1* u_ahb_regs.access_*}]
 set_false_path -hold -from [get_cells {u_ahb_regs.reg_ack* u_ahb_regs.reg_flush* u_ahb_regs.reg_ready_delay* u_ahb_regs.reg_rdata*}] \

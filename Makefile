@@ -155,7 +155,7 @@ lane-image: $(LANE_RESULTS)/3_place.odb
 
 .PHONY: lane-image-routed
 lane-image-routed: $(LANE_RESULTS)/6_final.gds
-	klayout -zz -r flow/$(LANE)/routed_image.py \
+	klayout -zz -r flow/common/routed_image.py \
 	  -rd gds=$< -rd image=runs/$(LANE)_routed.png -rd width=1000 -rd height=500
 
 .PHONY: lane-times

@@ -11,8 +11,8 @@
 CHECKS_LOG   := build/signoff_checks
 LANE_FINAL_V    := $(LANE_RESULTS)/6_final.v
 LANE_FINAL_SPEF := $(LANE_RESULTS)/6_final.spef
-TOP_FINAL_V     := $(ECO_RESULTS)/6_final.v
-TOP_FINAL_SPEF  := $(ECO_RESULTS)/6_final.spef
+TOP_FINAL_V     := $(TOP_RESULTS)/6_final.v
+TOP_FINAL_SPEF  := $(TOP_RESULTS)/6_final.spef
 FINAL_NETLISTS  := --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_FINAL_SPEF) \
                    --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_FINAL_SPEF)
 
@@ -21,7 +21,7 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory -k signoff-checks
 
 signoff-build:
-	$(MAKE) --no-print-directory lane-final lane-abstract top-eco top-abstract
+	$(MAKE) --no-print-directory lane-final lane-abstract top-final top-abstract
 
 # -----------------------------------------------------------------------------
 # Sign-off command
@@ -73,7 +73,7 @@ check-utilization-lane:
 
 check-utilization-top:
 	mkdir -p $(CHECKS_LOG)
-	CHECK_LEVEL=$(TOP) CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/utilization.tcl \
+	CHECK_LEVEL=$(TOP) CHECK_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/utilization.tcl \
 	  | tee $(CHECKS_LOG)/utilization_top.log
 
 check-reset-rtl:

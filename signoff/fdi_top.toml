@@ -4,11 +4,11 @@ include = ["signoff/fdi_top.limits.toml", "signoff/fdi_top_power.toml"]
 design  = "design.json"
 patience = 4
 
-# The layout is the ECO variant of the routed top. -D layout=... and
-# -D synth=... judge another copy.
+# The routed top. -D layout=... judges another copy, such as the ECO
+# variant in build/fdi_top/results/asap7/fdi_top/eco.
 [vars]
 synth  = "build/fdi_top/results/asap7/fdi_top/base"
-layout = "build/fdi_top/results/asap7/fdi_top/eco"
+layout = "build/fdi_top/results/asap7/fdi_top/base"
 
 [files]
 synth = "$synth/1_2_yosys.v"

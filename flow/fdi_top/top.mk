@@ -115,12 +115,12 @@ top-final:     $(TOP_RESULTS)/6_final.gds
 TOP_VIEWS := build/$(TOP)/views
 
 .PHONY: top-abstract
-top-abstract: $(ECO_RESULTS)/6_final.gds
+top-abstract: $(TOP_RESULTS)/6_final.gds
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) \
 	  SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  LANE_ABSTRACT=$(CURDIR)/$(LANE_VIEWS) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner; \
 	done
 
 # -----------------------------------------------------------------------------
@@ -155,6 +155,12 @@ top-early: $(TOP_RESULTS)/3_place.odb
 .PHONY: top-times
 top-times:
 	$(TOP_ORFS) elapsed
+
+# Picture of the routed top in runs/, M2 to M5 of the top cell
+.PHONY: top-image-routed
+top-image-routed: $(TOP_RESULTS)/6_final.gds
+	klayout -zz -r flow/common/routed_image.py \
+	  -rd gds=$< -rd image=runs/$(TOP)_routed.png -rd width=600 -rd height=850
 
 # Picture of the placed top in runs/, cells coloured by unit
 .PHONY: top-image

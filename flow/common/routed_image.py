@@ -1,6 +1,6 @@
 # =============================================================================
 # routed_image.py
-# KLayout picture of the routed partition's M2 to M5
+# KLayout picture of a routed level's M2 to M5
 # =============================================================================
 
 import pya

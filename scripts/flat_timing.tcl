@@ -81,6 +81,21 @@ if {$clock_tree_built} {
   }
 }
 
+# The partition's own crossings, which its SDC excepts and its timing view
+# hides from the top's SDC, get the same exceptions here in every copy
+foreach path $::env(FLAT_PARTITIONS) {
+  if {$mode eq "func"} {
+    set lane [string index $path end]
+    set_max_delay 700.0 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  } else {
+    set_false_path -hold -from [get_cells $path/u_ingress.write_gray*] \
+                         -to   [get_cells $path/u_ingress.u_pointer_sync.stage1*]
+    set_false_path -hold -from [get_cells $path/u_ingress.g_entry*] \
+                         -to   [get_cells $path/u_ingress.raw_data*]
+  }
+}
+
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
 # leaves every register behind a clock gate untimed in shift. The gate is
 # transparent then, so SE is held at 0 instead and the clock still reaches

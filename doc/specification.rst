@@ -516,10 +516,10 @@ meets the mean arrival of the top's registers at the slow corner. The SRAM
 clock pins hang on the register tree.
 
 In shift, scan_clk reaches each domain through its own clock mux. The hclk
-and rx_clkN trees are much shorter than core_clk's, so the routed top gets
-buffers ahead of the scan input of the hclk and rx muxes until each group's
-mean arrival meets that of the core_clk registers. This leaves the functional
-clocks unchanged. Each rx_clkN enters on the west edge at its partition's height, so its
+and rx_clkN trees are much shorter than core_clk's, so the ECO stage on the
+routed top adds buffers ahead of the scan input of the hclk and rx muxes
+until each group's mean arrival meets that of the core_clk registers. This
+leaves the functional clocks unchanged. Each rx_clkN enters on the west edge at its partition's height, so its
 tree is local to the EB write side. Clock nets route at minimum width with
 double spacing on M4 and M5 inside the partition and on M4 to M7 at the top,
 because double width is not a legal width on those layers (review finding

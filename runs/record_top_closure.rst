@@ -79,3 +79,98 @@ registers, which the fabric releases on an hclk edge, and the layout of
 - Extraction: the final report sets each via layer's resistance from the
   platform's values, which the technology LEF leaves at zero, so the flow's
   SPEF is nearer sign-off's.
+
+4 Second routed top
+===================
+
+Run ``top-route-4`` rebuilt the top from synthesis with the fixes above
+(layout of commit 367560a). The tree step added one or two BUFx4 ahead of
+each partition's core_clk pin. Global route had no overflow, with setup
++17.7 ps and hold -21.5 ps at SS after its repair. Detailed routing ended
+with no violation after seven passes in 90 minutes on twelve threads
+(21,136, 6,399, 1,615, 40, 5, 5, 0), against 75 minutes for ``top-route-3``:
+the denser M7 grid left fewer M7 tracks. The flow's final report, now with
+via resistance in its extraction, gave setup -15.8 ps at SS on one endpoint
+and hold -0.9 ps (SS) and -5.8 ps (FF).
+
+======================================  =================  =================
+Figure                                  ``top-route-3``    ``top-route-4``
+======================================  =================  =================
+static drop VDD / VSS (limit 2.5%)      4.78% / 4.32%      2.26% / 1.65%
+worst VDD drop                          33.5 mV, SRAM      15.8 mV
+slew over 0.32 ns at SS                 66 pins, 0.393 ns  13 pins, 0.337 ns
+func hold, worst (SS / FF)              -50.7 / -42.2 ps   -0.9 / -5.8 ps
+shift output hold, worst                -193.6 ps          -203.9 ps
+======================================  =================  =================
+
+5 ECO attempt
+=============
+
+Run ``top-eco-1`` applied the ECO stage to ``top-route-4``. The shift
+session added 124 BUFx2 ahead of the scan inputs of the hclk and rx muxes
+(25, 21, 25, 25 and 28), which brought each group's mean arrival at SS to
+within 8 ps of the core_clk registers' 800.6 ps, and 76 hold buffers, after
+which its own view showed hold +5.4 ps in shift. The functional session
+swapped one cell's Vt for setup (-14.3 to +0.2 ps) and showed hold +15.4 ps
+(SS) and +5.4 ps (FF). Detailed routing of the changes then swept the whole
+die and stopped after 34 minutes, in its fourth pass with five violations
+left, on a pin of a net that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_deskew.read_data\[665\]$_DFF_P_/D does not have access point
+
+The session wrote no database, so the shift and functional misses of
+``top-route-4`` stand. The known remedy is to take that net's wires off as
+well and route again, which costs another sweep of about 35 minutes.
+
+6 Full run and project checks on the second routed top
+======================================================
+
+Run ``top4-full``: ``signoff run signoff/fdi_top.toml -D
+layout=build/fdi_top/results/asap7/fdi_top/base -j 4`` on ``top-route-4``.
+Every check ran.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, grid, structure, design, equiv, crossings, lvs,
+         macros, parasitics, corners, bench, power, coverage, rtl, ir, routing,
+         exceptions, constrained, sdc, gatesim, drc, mutants, levels, goals
+   PASS  ir     2.26% (VDD) and 1.65% (VSS) at most, against 2.5%
+   ERROR record runs/signoff.csv has no row for fdi_top
+   OPEN  electrical   slew/func/SS: 13 pins over; worst _44642_/A2 0.3369 ns (at most 0.32)
+   OPEN  slack        output_setup/func/SS: -0.018923 ns, u_lane0/scan_out[13] to scan_out[45]
+                      hold/func/SS: -0.000878 ns, scan_in[48] to u_lane1/scan_in[0]
+                      hold/func/FF: -0.005791 ns, 4 endpoints
+                      output_hold/shift/SS: -0.20389 ns, u_ahb_regs.ahb_hrdata[5] to ahb_hrdata[5]; 46 endpoints
+                      hold/shift/SS: -0.035127 ns, scan_in[13] to u_deinterleave1...odd_entry[211]/SI; 16 endpoints
+   FAIL  clocks       port_skew/shift/SS/scan_clk: 0.3381 ns (at most 0.25),
+                      u_ahb_regs.ahb_hrdata[3]/CLK at 0.4598, mean 0.7979
+
+The project's checks on the final netlists of ``top-route-4`` and
+``lane-route-2`` gave the figures below.
+
+=======================  ===================================================  ======
+Check                    Figure                                               Result
+=======================  ===================================================  ======
+flat clock tree          core_clk 567.8 ps insertion, 102.9 ps skew at SS     miss
+                         (69.9 ps at FF); rx_clkN 223.3 ps and 18.0 ps
+flat timing, func SS     setup +17.6 ps, hold +0.2 ps                         pass
+flat timing, func FF     hold -34.5 ps, partition registers to SRAM write     miss
+                         pins
+flat timing, shift       hold -174.0 ps (SS), -165.7 ps (FF)                  miss
+Gray bus                 45.2 ps spread, 85.9 ps delay at SS in every copy    pass
+scan shift               96 chains, 31,964 flops, longest 452                 pass
+reset simulation         no control output unknown after reset                pass
+latency                  13 edges at nine locks and 16 later markers          pass
+SLVT share               0% of 62,275 top cells                               pass
+utilization              54.09% against 46% +/- 3 points; channels 5.94 um    miss
+=======================  ===================================================  ======
+
+The flat session first failed func hold at SS by 268.2 ps, on the
+partition's own crossings, which the top's SDC cannot name. The script now
+gives every partition copy its SDC's crossing exceptions. Flat timing
+shows what the partition's view hides at the fast corner: the SRAM write
+pins take their clock 78 ps after the partitions' output registers, and the
+SRAM asks 50 ps of hold, so the write data miss by 34.5 ps where sign-off
+through the view reads 5.8 ps.

@@ -23,3 +23,8 @@ top-route-3,fdi_top,b0f1e94,detailed route (routed partition views),+27.8 (globa
 top-signoff-1,fdi_top,b0f1e94,partial sign-off run on the routed top,+0.3 (final report),0,-11.7 (FF func); shift misses to -301.6,0,0 (router),"13,087 with SRAMs",53.4% at global route
 top-layout-1,fdi_top,2f32656,"sign-off drc, lvs, grid, power, ir on top-route-3",-,-,-,-,pass (126 of 630 windows),-,-
 top-old-full,fdi_top,b545109,full sign-off run on top-route-3,-2556 (shift setup of core_rst_n),-,-50.7 (SS func); shift output hold -193.6,0,pass,"8,593",-
+top-route-4,fdi_top,367560a,detailed route and final report (new grid and partition clock delay),-15.8 (final report),-15.8,-0.9 (SS) / -5.8 (FF) final report,0,0 after 7 passes (90 min on 12 threads),"8,770",54.09%
+top4-layout,fdi_top,9d09b72,"sign-off grid, routing, ir on top-route-4",-,-,-,-,-,-,-
+top-eco-1,fdi_top,9d09b72,ECO sessions on top-route-4; detailed route stopped on DRT-1231,+0.2 (ECO session),0,+15.4 (SS) / +5.4 (FF) in the ECO session,-,5 in pass 4 when it stopped,-,-
+lane-signoff-3,fdi_lane,9d09b72,full sign-off run (SIGNOFF PASS),+113.5,0,+0.7,0,pass,"5,194.5",62.5%
+top4-full,fdi_top,9d09b72,full sign-off run on top-route-4,-18.9 (func output setup),-18.9,-0.9 (SS) / -5.8 (FF) func; shift output hold -203.9,0,pass (126 of 630 windows),"8,770",54.09%

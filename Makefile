@@ -28,6 +28,10 @@ SHELL         := /bin/bash
 .NOTPARALLEL:
 
 export TMPDIR    := /tmp
+# A recipe that fails leaves no target behind, so a stage that failed after
+# an ORFS step wrote its database is redone in full
+.DELETE_ON_ERROR:
+
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Settings given to this make stay out of ORFS and its stage hashes

@@ -7,7 +7,11 @@
 # views in between, collects the hand-off views of both levels, then runs the
 # sign-off command on each level and the project's own checks. It keeps going
 # past a failed check and fails at the end if any did. Each check writes its
-# log to build/signoff_checks.
+# log to build/signoff_checks. `make signoff RELEASE=1` applies the sign-off
+# command's release bars and records both levels in runs/signoff.csv.
+#
+# The partition's sign-off run starts as soon as its views are written and
+# runs beside the top's build, whose early stages leave most cores free.
 
 CHECKS_LOG   := build/signoff_checks
 LANE_FINAL_V    := $(LANE_RESULTS)/6_final.v
@@ -16,10 +20,19 @@ TOP_FINAL_V     := $(TOP_RESULTS)/6_final.v
 TOP_FINAL_SPEF  := $(TOP_RESULTS)/6_final.spef
 FINAL_NETLISTS  := --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_FINAL_SPEF) \
                    --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_FINAL_SPEF)
+SIGNOFF_FLAGS   := -j 8 $(if $(RELEASE),--release --record)
 
 .PHONY: signoff signoff-build signoff-checks
-signoff: signoff-build views
-	$(MAKE) --no-print-directory -k signoff-checks
+signoff:
+	$(MAKE) --no-print-directory lane-final lane-abstract
+	mkdir -p $(CHECKS_LOG)
+	status=0; \
+	( if signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS) > $(CHECKS_LOG)/signoff_lane.log 2>&1; \
+	  then echo 0 > $(CHECKS_LOG)/signoff_lane.status; \
+	  else echo $$? > $(CHECKS_LOG)/signoff_lane.status; fi ) & \
+	$(MAKE) --no-print-directory top-final top-abstract views || status=$$?; \
+	wait; exit $$status
+	$(MAKE) --no-print-directory -k signoff-checks LANE_SIGNOFF_RAN=1 RELEASE=$(RELEASE)
 
 signoff-build:
 	$(MAKE) --no-print-directory lane-final lane-abstract top-final top-abstract
@@ -29,15 +42,21 @@ signoff-build:
 # -----------------------------------------------------------------------------
 
 # The top's levels check reads the partition's run, so the partition goes
-# first.
+# first. Within `make signoff` the partition's run has already been made,
+# and its log and exit status are read back here.
 SIGNOFF_CHECKS := check-signoff-lane check-signoff-top
 
 .PHONY: check-signoff-lane check-signoff-top
 check-signoff-lane:
-	signoff run signoff/$(LANE).toml -j 8
+ifdef LANE_SIGNOFF_RAN
+	tail -n 60 $(CHECKS_LOG)/signoff_lane.log
+	exit $$(cat $(CHECKS_LOG)/signoff_lane.status)
+else
+	signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
+endif
 
 check-signoff-top: check-signoff-lane
-	signoff run signoff/$(TOP).toml -j 8
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
 # Project checks

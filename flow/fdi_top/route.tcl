@@ -1,16 +1,31 @@
 # =============================================================================
 # route.tcl
-# Clean global route and summary after its repair
+# Slew repair after the hold repair of global route, and a clean global route
 # =============================================================================
 
 source [file join [file dirname [info script]] report.tcl]
 
-# The stock flow prints overflow only for its first route. The incremental
-# routes after repair print none, so the repaired netlist is routed once more
-# from scratch, and the overflow of the guides that detailed routing uses
-# stands in the log.
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_final_congestion.rpt \
-  -congestion_iterations 30 -verbose
+# The stock step repairs slew before hold. Its hold repair then puts delay
+# cells (HB*xp67, the weakest drives in the library) ahead of the SRAM write
+# pins, where some drive a whole write-channel wire: 57 pins over the 0.32 ns
+# limit in top5-full, worst 0.525 ns. Slew is repaired once more after them,
+# hold is checked again, and slew once more after any new delay cells.
+utl::info FLW 980 "After the stock repair: [sta::max_slew_violation_count] slew,\
+  [sta::max_capacitance_violation_count] capacitance violations;\
+  hold [format %.1f [sta::worst_slack -min]] ps."
+global_route -start_incremental
+repair_design_helper
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 981 "After the second repair: [sta::max_slew_violation_count] slew,\
+  [sta::max_capacitance_violation_count] capacitance violations;\
+  hold [format %.1f [sta::worst_slack -min]] ps,\
+  setup [format %.1f [sta::worst_slack -max]] ps."
+check_placement -verbose
 
 estimate_parasitics -global_routing
 top_report 5_1_grt_top

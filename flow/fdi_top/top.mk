@@ -60,10 +60,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
 	cp $(TOP_RESULTS)/4_2_cts_shift.odb $@
 
-# Global route stops here so that its timing and congestion can be read
-# before detailed routing starts.
+# Global route and the functional repair, then a session in shift mode that
+# repairs shift hold on global-route parasitics. Global route stops here so
+# that its timing and congestion can be read before detailed routing starts.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
+	SHIFT_INPUT=$(CURDIR)/$@ SHIFT_OUTPUT=$(CURDIR)/$(TOP_RESULTS)/5_1_grt_shift.odb \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
+	cp $(TOP_RESULTS)/5_1_grt_shift.odb $@
 
 # Detailed routing is most of the top's run, so it gets twelve threads,
 # pinned so that the result repeats

@@ -135,7 +135,6 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route_setup.tcl
 
 # -----------------------------------------------------------------------------
 # Final

@@ -27,7 +27,7 @@ top-stamps:
 	  --stage cts flow/$(TOP)/report.tcl flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc \
 	    flow/$(TOP)/cts_shift.tcl flow/$(TOP)/sram_feed.tcl flow/common/scan_stitch.tcl \
 	    flow/$(TOP)/scan_stitch.tcl \
-	  --stage grt flow/$(TOP)/report.tcl \
+	  --stage grt flow/$(TOP)/report.tcl flow/$(TOP)/grt_shift.tcl flow/$(TOP)/sram_crossing.tcl \
 	  --stage route \
 	  --stage final flow/$(TOP)/report.tcl
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \

@@ -1,0 +1,68 @@
+# =============================================================================
+# sram_crossing.tcl
+# Drivers of the write nets that cross their own SRAM
+# =============================================================================
+
+# The SRAMs have all their pins on one edge, and the two columns face opposite
+# ways, so a write net whose driver stands on the far side of its macro runs
+# round or over it. Global route estimates 4.7 fF of wire on such a net on
+# average (30 nets of top-route-6), while the extraction of top5-full gave the
+# net of the worst slew pin 17.1 fF. Where its driver is a delay cell from
+# hold repair, the weakest drive in the library, the slew reached 0.525 ns
+# against the 0.32 ns limit (top5-full: 32 of the 36 cells over the limit
+# drove such a net). Each of these nets gets a BUFx2 beside its delay cell,
+# which then drives only the short net to the buffer.
+# The caller places the buffers and routes their nets.
+proc sram_crossing_buffers {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  set crossings [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {![string match HB*xp67_* [[$cell getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        utl::error FLW 976 "No shape for [$inst getName]/[[$iterm getMTerm] getName]."
+      }
+      set cell_x  [lindex [$cell getLocation] 0]
+      set east    [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
+      if {($east && $cell_x < [$box xMin]) || (!$east && $cell_x > [$box xMax])} {
+        dict lappend crossings [$cell getName] [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+
+  set count 0
+  dict for {name pins} $crossings {
+    lassign [[$block findInst $name] getLocation] x y
+    set loads {}
+    foreach pin $pins {
+      lappend loads [get_pins $pin]
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_drive_$count -net_name sram_drive_$count
+    incr count
+  }
+  utl::info FLW 977 "$count delay cells on write nets that cross their SRAM now drive a BUFx2 beside them."
+  return $count
+}

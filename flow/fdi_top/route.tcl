@@ -14,6 +14,7 @@ global_route -start_incremental
 # Buffers after the delay cells whose write nets cross their SRAM, ahead of
 # the hold repair, which then sees their delay
 sram_crossing_buffers
+partition_output_buffers
 detailed_placement
 
 # The long nets from the partitions' scan outputs to the top's south edge

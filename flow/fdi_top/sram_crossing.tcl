@@ -66,3 +66,53 @@ proc sram_crossing_buffers {} {
   utl::info FLW 977 "$count delay cells on write nets that cross their SRAM now drive a BUFx2 beside them."
   return $count
 }
+
+# A partition output whose loads stand far across the top is driven by the
+# partition's own output buffer over the whole wire. On top-route-6,
+# lane_locked[0] from u_lane0 reached 0.395 ns at four loads up to 130 um
+# away, and a scan output 0.345 ns at its port buffer, where global route had
+# estimated them within the limit. Each partition output with a load more
+# than 100 um away gets a BUFx4 at the partition pin, which drives the wire.
+proc partition_output_buffers {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {100 * $dbu}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fdi_lane"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x0 y0
+      if {!$found} {
+        utl::error FLW 979 "No shape for [$inst getName]/[[$iterm getMTerm] getName]."
+      }
+      set loads {}
+      set far 0
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+        lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+      if {$far <= $reach || ![llength $loads]} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+        -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] \
+        -buffer_name lane_drive_$count -net_name lane_drive_$count
+      incr count
+    }
+  }
+  utl::info FLW 984 "$count partition outputs with loads over 100 um away now drive a BUFx4 at the pin."
+  return $count
+}

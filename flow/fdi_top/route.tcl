@@ -29,11 +29,13 @@ repair_timing -setup -setup_margin 60 -verbose
 # cells (HB*xp67, the weakest drives in the library) ahead of the SRAM write
 # pins, where some drive a long wire: 57 pins over the 0.32 ns limit in
 # top5-full, worst 0.525 ns. Hold is repaired after the buffers above, and
-# slew once more after any new delay cells.
-repair_design_helper
+# slew once more after any new delay cells. On top-route-6, five pins that
+# the stock 15% margin left alone here ended 0.2 to 10 ps over the limit
+# once extracted, so slew is repaired here to 25% below it.
+repair_design -slew_margin 25 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
-repair_design_helper
+repair_design -slew_margin 25 -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

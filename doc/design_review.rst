@@ -244,11 +244,18 @@ test or run that covers it.
    * - L6
      - A repair on the routed top moved cells beside untouched ones, and
        detailed routing stopped on a pin that had lost its access point
-       (DRT-1231) after sweeping the whole die.
+       (DRT-1231) after sweeping the whole die. With the retry, the router
+       assigned tracks to every net again and its first pass left 21,383
+       violations, as the full route's first pass had (21,536): it routes a
+       database that carries wires as if it were unrouted, so an ECO costs a
+       full detailed route (about 95 minutes on twelve threads).
      - medium
-     - Most repair is in the main flow (L2, L3). The ECO also takes the
-       wires off the nets of every cell beside a placed or resized one, and
-       answers DRT-1231 by unrouting that cell's nets and routing again.
+     - Most repair moves before detailed routing: shift hold on global-route
+       parasitics (L9) and the drivers of the write nets that cross their
+       SRAM (L8). The ECO also takes the wires off the nets of every cell
+       beside a placed or resized one, and answers DRT-1231 by unrouting that
+       cell's nets and routing again. Routing only the changed nets, with
+       every other net held as fixed wiring, is not written.
      - ECO stage (``make top-eco``); on ``top-route-5`` the repair
        converged (``top-eco-2``), and with the retry the routing passed pin
        access but swept the whole die (``top-eco-3``), so the finding stays
@@ -262,3 +269,47 @@ test or run that covers it.
      - Each chain ends on the flop nearest its scan output (L2). Slew is
        repaired with a 15% margin.
      - ``signoff run`` slack and electrical on ``top-route-5``
+   * - L8
+     - The two SRAM columns face opposite ways with all pins on one edge, so
+       583 write nets run from a driver on the far side of their own macro
+       round or over it. Global route estimates 4.7 fF of wire on such a net
+       on average (30 nets, ``top-route-6``), while the extraction of
+       ``top5-full`` gave the net of the worst slew pin 17.1 fF. Where the
+       driver was a delay cell from hold repair (415 of the 583), the slew
+       reached 0.525 ns: 32 of the 36 cells over the 0.32 ns limit in
+       ``top5-full`` drove such a net.
+     - medium
+     - In the session after global route, ahead of its hold repair, each
+       write net that crosses its SRAM from a delay cell gets a BUFx2 beside
+       that cell, which drives the crossing, and hold repair then sees the
+       buffer's delay (``flow/fdi_top/sram_crossing.tcl``; 422 buffers). Put
+       in before detailed routing instead (``top-route-6``), the buffers
+       cleared the slew pins on delay cells but left hold at -0.6 ps at FF.
+     - ``signoff run`` electrical on ``top-route-7``
+   * - L9
+     - The tree step repairs shift hold on placement parasitics. On the
+       routed top one scan-input path missed by 8.8 ps, and flat timing
+       read a path into a partition's rx chain 3.9 ps worse than the
+       partition's view.
+     - medium
+     - A session after global route repairs shift hold on global-route
+       parasitics with 10 ps of margin (211 delay cells on ``top-route-6``).
+       Slew is not repaired again there: a slew repair in that session
+       buffered delay cells before SRAM write pins and broke their hold by
+       35 ps.
+     - ``signoff run`` slack in shift (met on ``top-route-6``) and
+       ``scripts/flat_timing.py`` on ``top-route-7``
+   * - L10
+     - Long nets lose more between global route and extraction than the
+       repair allows for. The scan outputs of u_lane0 cross the die to the
+       top's south edge: scan_out[44] read +42.8 ps at global route
+       and -20.5 ps in the final report (``top-route-6``). The partition's
+       own output buffers drive lane_locked[0] to four loads up to 130 um
+       away (0.395 ns of slew), and five other pins ended 0.2 to 10 ps over
+       the slew limit.
+     - medium
+     - After global route, setup is repaired with 60 ps in hand (low-Vt
+       swaps and two buffers), each partition output with a load over
+       100 um away gets a BUFx4 at the pin (6 nets), and slew is repaired to
+       25% below the limit.
+     - ``signoff run`` slack and electrical on ``top-route-7``

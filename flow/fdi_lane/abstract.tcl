@@ -45,6 +45,14 @@ set_clock_latency -source 0 [all_clocks]
 # top-route-4) in place of an ideal edge, which made the arcs 3.8 ps early
 set clock_slew [dict get {slow 40.8 typical 27.7 fast 21.4} $corner]
 set_input_transition $clock_slew [get_ports core_clk]
+
+# rx_clk likewise, at the worst of the four partitions' pins in top6-full
+# (37 to 40 ps at SS). With an ideal edge, the hold arc of scan_in[3] to the
+# rx chain's first flop read 33.2 ps at SS against 45.2 ps with the slew,
+# and flat timing of top-route-6 missed that path by 7.5 ps in shift where
+# sign-off on the view read +10.6 ps.
+set rx_clock_slew [dict get {slow 40.0 typical 27.3 fast 21.1} $corner]
+set_input_transition $rx_clock_slew [get_ports rx_clk]
 write_timing_model -library_name fdi_lane_$corner -cell_name fdi_lane [file join $views fdi_lane_$corner.lib]
 
 if {$corner eq "typical"} {

@@ -15,6 +15,7 @@ global_route -start_incremental
 # the hold repair, which then sees their delay
 sram_crossing_buffers
 partition_output_buffers
+partition_input_buffers
 detailed_placement
 
 # The long nets from the partitions' scan outputs to the top's south edge

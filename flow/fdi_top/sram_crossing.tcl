@@ -116,3 +116,55 @@ proc partition_output_buffers {} {
   utl::info FLW 984 "$count partition outputs with loads over 100 um away now drive a BUFx4 at the pin."
   return $count
 }
+
+# The other way round: a cell of the top that drives partition inputs far
+# away. On top-route-7 a BUFx2 from placement drove one control net to three
+# partitions over about 300 um and reached 0.366 ns, estimated within the
+# limit at global route. Each such net, clock pins aside, gets a BUFx4 beside
+# its driver.
+proc partition_input_buffers {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {100 * $dbu}]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fdi_lane"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {core_clk rx_clk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "fdi_lane"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x0 y0
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        dict set nets [$net getName] $driver
+      }
+    }
+  }
+  set count 0
+  dict for {name driver} $nets {
+    set net [$block findNet $name]
+    lassign [$driver getAvgXY] found x0 y0
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $driver} {
+        lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] \
+      -buffer_name lane_feed_$count -net_name lane_feed_$count
+    incr count
+  }
+  utl::info FLW 985 "$count nets to partition inputs over 100 um away now start with a BUFx4."
+  return $count
+}

@@ -118,9 +118,9 @@ proc partition_output_buffers {} {
 }
 
 # The other way round: a cell of the top that drives partition inputs far
-# away. On top-route-7 a BUFx2 from placement drove one control net to three
-# partitions over about 300 um and reached 0.366 ns, estimated within the
-# limit at global route. Each such net, clock pins aside, gets a BUFx4 beside
+# away. On top-route-7 a BUFx2 from placement drove cfg_marker_period[8] to
+# three partitions, the farthest pin 170 um away, and reached 0.366 ns,
+# estimated within the limit at global route. Each such net, clock pins aside, gets a BUFx4 beside
 # its driver.
 proc partition_input_buffers {} {
   set block [ord::get_db_block]

@@ -285,7 +285,8 @@ test or run that covers it.
        buffer's delay (``flow/fdi_top/sram_crossing.tcl``; 422 buffers). Put
        in before detailed routing instead (``top-route-6``), the buffers
        cleared the slew pins on delay cells but left hold at -0.6 ps at FF.
-     - ``signoff run`` electrical on ``top-route-7``
+     - ``signoff run`` electrical and slack on ``top-route-7`` (no slew
+       pin on a delay cell, hold met at FF)
    * - L9
      - The tree step repairs shift hold on placement parasitics. On the
        routed top one scan-input path missed by 8.8 ps, and flat timing
@@ -297,8 +298,12 @@ test or run that covers it.
        Slew is not repaired again there: a slew repair in that session
        buffered delay cells before SRAM write pins and broke their hold by
        35 ps.
-     - ``signoff run`` slack in shift (met on ``top-route-6``) and
-       ``scripts/flat_timing.py`` on ``top-route-7``
+     - ``signoff run`` slack in shift: met on ``top-route-6``; on
+       ``top-route-7`` one endpoint misses by 7.5 ps through the partition's
+       rx_clk arcs, which the views wrote with an ideal clock edge (their
+       fix has no layout yet); ``scripts/flat_timing.py`` on
+       ``top-route-7`` misses shift hold at SS by 23.7 ps on the same
+       cause, so the finding stays open
    * - L10
      - Long nets lose more between global route and extraction than the
        repair allows for. The scan outputs of u_lane0 cross the die to the
@@ -311,5 +316,8 @@ test or run that covers it.
      - After global route, setup is repaired with 60 ps in hand (low-Vt
        swaps and two buffers), each partition output with a load over
        100 um away gets a BUFx4 at the pin (6 nets), and slew is repaired to
-       25% below the limit.
-     - ``signoff run`` slack and electrical on ``top-route-7``
+       25% below the limit. A cell of the top that drives partition inputs
+       more than 100 um away gets a BUFx4 beside it (no layout yet).
+     - ``signoff run`` on ``top-route-7``: setup +16.7 ps, 3 slew pins left
+       (worst 0.366 ns on a net to three partitions), so the finding stays
+       open

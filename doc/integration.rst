@@ -20,8 +20,8 @@ is not signed off yet, and its open items are listed in section 12.
 =========  ==============  =====================================================  ==================
 Level      Layout run      Sign-off verdict                                       Sign-off run
 =========  ==============  =====================================================  ==================
-fdi_lane   lane-route-5    SIGNOFF PASS                                           lane-signoff-5
-fdi_top    top-route-5     25 of 30 checks pass                                   top5-full
+fdi_lane   lane-route-5    SIGNOFF PASS                                           lane-signoff-6
+fdi_top    top-route-7     27 checks pass, 3 open, 4 not applicable               top7-full
 =========  ==============  =====================================================  ==================
 
 2 Hand-off views
@@ -130,9 +130,9 @@ is given in the Surat-FDI specification, section 7.1.
 =============================  ===============  ==============  ==============  =================================
 Clock, scope                   Insertion (ps)   Skew (ps)       Limit (ps)      Run
 =============================  ===============  ==============  ==============  =================================
-core_clk, flat                 558.3            87.4            600, 100        top-route-5 (flat timing check)
-core_clk, flat, FF             339.6            62.7            100             top-route-5 (flat timing check)
-rx_clkN, flat                  238.5            19.5            350, 80         top-route-5 (flat timing check)
+core_clk, flat                 562.6            88.1            600, 100        top-route-7 (flat timing check)
+core_clk, flat, FF             345.1            65.9            100             top-route-7 (flat timing check)
+rx_clkN, flat                  238.8            19.5            350, 80         top-route-7 (flat timing check)
 hclk, top registers            90.9 to 93.6     2.7                             top-route-5 (final report)
 scan_clk in shift, top         764.4 (mean)     28.7 at the     250 at port     top5-full
                                                 port registers  registers
@@ -189,7 +189,7 @@ scan ports in shift        scan_clk    both      2.0
 Every signal pin lies on the block's edge, as listed below. Pins on the west
 and east edges are 0.192 x 0.024 um on M4 tracks, and pins on the north and
 south edges 0.024 x 0.192 um on M5 tracks. The figures are those of the
-layout of top-route-5.
+layout of top-route-5, whose floorplan top-route-7 keeps.
 
 =====  =====  =====  ==================================================================
 Edge   Layer  Pins   Ports
@@ -246,8 +246,8 @@ SRAM counts 3 mW. The shares and the drops measured are listed below.
 =========  ============================================  ======  ====================  ==============
 Level      Share                                         Limit   Drop, VDD / VSS       Run
 =========  ============================================  ======  ====================  ==============
-fdi_top    bumps to each cell and partition pin          2.5%    2.21% / 1.61%         top5-full
-fdi_lane   partition pins to each cell                   0.5%    0.248% / 0.222%       lane-signoff-5
+fdi_top    bumps to each cell and partition pin          2.5%    2.25% / 1.64%         top7-full
+fdi_lane   partition pins to each cell                   0.5%    0.248% / 0.222%       lane-signoff-6
 =========  ============================================  ======  ====================  ==============
 
 A chip whose bumps do not follow this pattern must rerun the top's drop
@@ -373,11 +373,14 @@ routing corridor for the reorder.
 12 Open items
 =============
 
-The top's layout misses the specification in shift-mode hold on one scan
-input path (-8.8 ps at SS) and in the slew of 57 delay cells in front of the
-SRAM write pins (worst 0.525 ns). Its views and SDCs carry those misses until
-the ECO stage replaces the layout. The top was routed with the partition
-views of lane-route-4 and signed off with those of lane-route-5.
+The top's layout (top-route-7) misses the specification in shift-mode hold
+on one scan input into a partition's rx chain (-7.5 ps at SS; flat timing
+reads -23.7 ps on the inputs of that partition's rx-clocked flops) and in
+the slew of three pins (worst 0.366 ns). Its views and SDCs carry those
+misses until a layout built with the flow's fixes replaces it: the
+partition's views with the top's rx_clk slew, and a buffer at the start of
+each long net to partition inputs. The top was routed and signed off with
+the partition views of lane-route-5.
 
 The hand-off carries one RC corner, the only one that the flow extracts.
 

@@ -134,14 +134,54 @@ Fixes, in the functional session after global route (``top-route-7``):
      - -0.6 (FF, func and shift)
      - 10, worst 0.395 ns
      - 51.11%
+   * - ``top7-full``
+     - ``top-route-7``
+     - 27 pass; slack, electrical, record open
+     - +16.7
+     - func +15.8 (SS), +6.1 (FF); shift -7.5 (SS, scan_in[83] to
+       u_lane3/scan_in[3]), +2.7 (TT), +7.0 (FF)
+     - 3, worst 0.366 ns (place7992, a BUFx2 driving cfg_marker_period[8]
+       to three partitions, the farthest 170 um away)
+     - 51.16%
+
+``top-route-7`` routed with no router violation after 7 passes (78 minutes
+on twelve threads); its final report read setup +17.2 ps, hold +15.8 ps at
+SS and +6.1 ps at FF.
+
+Flat timing (``scripts/flat_timing.py``) on the final netlists:
+
+.. code-block:: text
+
+   flat-6 (top-route-6)   func SS setup -19.6  func FF hold -0.8  shift SS hold -7.5   shift FF hold -0.8
+   checks-7 (top-route-7) func SS setup +16.9  func SS hold +15.8  func FF hold +7.0
+                          shift SS hold -23.7 (TNS -50.3)  shift FF hold +5.1
+
+The shift misses are inputs of u_lane3's rx-clocked flops: scan_in[83] to
+the rx chain's first flop (-23.7 ps) and rx_data3[246] and rx_data3[55]
+(-11.8 and -9.0 ps). On ``top-route-6`` the view read the scan_in[83] path
+at +10.6 ps and flat timing at -7.5 ps. The view's hold arc for
+scan_in[3] is 33.2 ps at SS; the flat path implies about 51 ps (about 188 ps
+of rx_clk insertion inside the partition, 129 ps of data delay inside it and
+-7.9 ps of hold time at the flop, with the pin's times taken from sign-off). The view was written with an ideal edge on
+rx_clk; written again with the 40 ps of slew that the top's tree delivers
+there, the arc reads 45.2 ps. The partition's views now take that slew
+(``flow/fdi_lane/abstract.tcl``), which no layout has used yet.
 
 6 Partition area recovery (fourth utilization attempt)
 ======================================================
 
-The partition misses its utilization band by 0.12 points (61.12%) with
-+109 ps of setup slack, so area recovery was tried at its global route in a
-scratch copy: ``repair_timing -recover_power 100`` took the design area from
-5,109 to 5,102 um2 (0.14%), setup to +43.3 ps (+108.1 ps on ``lane-route-5``), and left 3,674 slew
-violations for a slew repair to take back. A 0.14% recovery leaves the
-utilization at about 61.04%, still out of band, so it was not taken into the
-flow.
+The partition misses its utilization band by 0.12 points (61.12%) with +109 ps
+of setup slack, so area recovery was tried at its global route in a scratch
+copy: ``repair_timing -recover_power 100`` took the design area from 5,109 to
+5,102 um2 (0.14%), setup to +43.3 ps (+108.1 ps on ``lane-route-5``), and left
+3,674 slew violations for a slew repair to take back. A 0.14% recovery leaves
+the utilization at about 61.04%, still out of band, so it was not taken into
+the flow.
+
+7 What the next build carries
+=============================
+
+Two fixes went into the flow after ``top-route-7`` and have no layout yet:
+the rx_clk slew of the partition's views (section 5) and a BUFx4 beside the
+driver of each net to partition inputs more than 100 um away (35 nets on the
+global route of ``top-route-6``), for the 0.366 ns slew pin.

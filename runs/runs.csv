@@ -41,3 +41,10 @@ checks-5,fdi_top,1d682d2,"project checks on the final netlists of top-route-5 an
 top5-levels,fdi_top,1d682d2,"signoff run --only levels after lane-signoff-5 (passes)",-,-,-,-,-,-,-
 top-eco-2,fdi_top,86a2e39,"ECO sessions on top-route-5 (43 slew nets, 21 hold endpoints repaired); detailed route stopped on DRT-1231 before its retry",+1.4 (ECO session),0,+17.3 (SS) / +5.3 (FF) in the ECO session,-,stopped at the start of pass 0,-,-
 top-eco-3,fdi_top,f9ba326,"ECO functional session again with the DRT-1231 retry: pin access passed on attempt 2, pass 0 left 21,383 violations (whole die); stopped after 28 min",+1.4 (ECO session),0,+17.3 (SS) / +5.3 (FF) in the ECO session,-,"21,383 after pass 0, stopped",-,-
+lane-signoff-6,fdi_lane,a91386a,full sign-off run on lane-route-5 (layout of 48addd5): SIGNOFF PASS with 28 checks,+109.3,0,+3.8,0,pass,"5,080.1",61.12%
+top-route-6,fdi_top,a91386a,"global route with a shift-mode hold session (10 ps), SRAM-crossing buffers before detailed route, detailed route and final report (partition views of lane-route-5)",-20.5 (final report),-24.0,+16.9 (SS) / -0.6 (FF) final report,0,0 after 8 passes (79 min on 12 threads),"8,036.9",51.11%
+top6-full,fdi_top,a91386a,"full sign-off run on top-route-6: 27 pass; slack (scan_out[44] setup, one SRAM hold at FF), electrical (10 slew pins), record open",-19.6,-23.1,-0.6 (FF); shift +10.6 (SS),0,pass (126 of 630 windows),"7,834.9",51.11%
+flat-6,fdi_top,a91386a,flat timing of top-route-6 (scripts/flat_timing.py),-19.6 (func SS),-19.6,func -0.8 (FF); shift -7.5 (SS),-,-,-,-
+top-route-7,fdi_top,fdc28d9,"SRAM-crossing buffers ahead of hold repair, 60 ps setup margin, partition output buffers and 25% slew margin after global route; detailed route and final report",+17.2 (final report),0,+15.8 (SS) / +6.1 (FF) final report,0,0 after 7 passes (78 min on 12 threads),"8,050.2",51.16%
+top7-full,fdi_top,fdc28d9,"full sign-off run on top-route-7: 27 pass; slack (one shift hold endpoint), electrical (3 slew pins), record open",+16.7,0,func +15.8 (SS) / +6.1 (FF); shift -7.5 (SS),0,pass (126 of 630 windows),"7,848.2",51.16%
+checks-7,fdi_top,fdc28d9,project checks on the final netlists of top-route-7 and lane-route-5,+16.9 (flat func SS),0,flat func +7.0 (FF); flat shift -23.7 (SS),-,-,-,51.16%

@@ -11,54 +11,60 @@ codewords A and B as 480-bit beats for the FEC decoder.
 
 ![Floorplan of the top](runs/fdi_top_small.png)
 
-The routed top (run `top-route-5`): the four partitions in the west column,
+The routed top (run `top-route-7`): the four partitions in the west column,
 SRAM columns A and B, and the top's cells by unit.
 
 ## Status
 
 The design is not signed off. The partition `fdi_lane` passes the sign-off
-command (`SIGNOFF PASS fdi_lane`, 27 checks, run `lane-signoff-5` on the
-layout of commit `48addd5`, recorded in `runs/signoff.csv`). The top
-`fdi_top` is routed to GDS with no router violation (`top-route-5`, layout of
-commit `1d682d2`), and its full sign-off run (`top5-full`) ran every check:
-25 pass, every functional timing check among them. Open are four scan-path
-hold endpoints in shift (at most 8.8 ps), 57 slew pins on delay cells added
-after global route and the top's record. The levels check failed in that run
-because it started before the partition's own run had judged the partition's
-new GDS, and passes in a run of its own afterwards (`top5-levels`). The ECO
-stage that repairs the last two kinds of miss has not run on `top-route-5`.
-Utilization misses its band at both levels. The RTL of both levels is frozen
-at commit `1b7edb6` (`runs/record_rtl_freeze.rst`). The figures below name
-the run that gave them, and the records in `runs/` give the commands.
+command (`SIGNOFF PASS fdi_lane`, 28 checks, run `lane-signoff-6` on the
+layout of commit `48addd5`; `lane-signoff-5`, 27 checks, is recorded in
+`runs/signoff.csv`). The top `fdi_top` is routed to GDS with no router
+violation (`top-route-7`, flow of commit `fdc28d9`, partition views of
+`lane-route-5`), and its full sign-off run (`top7-full`) passes 27 checks:
+every functional timing check at every corner, DRC, LVS, IR drop, clocks,
+power, coverage, mutants and levels among them. Open are one scan-input hold
+endpoint in shift at SS (-7.5 ps), three slew pins (worst 0.366 ns) and the
+top's record. Flat timing passes in func and misses shift hold at SS by
+23.7 ps on the inputs of a partition's rx-clocked flops. Both open timing
+misses come from partition views that wrote the rx_clk arcs with an ideal
+clock edge, and the slew pin from a short driver of a long net; the flow now
+fixes both (commits `be15f78` and `7227bdc`), but no layout has been built
+with those fixes yet. `make signoff` from a clean checkout and the release
+run have not been made. Utilization misses its band at both levels. The RTL
+of both levels is frozen at commit `1b7edb6` (`runs/record_rtl_freeze.rst`).
+The figures below name the run that gave them, and the records in `runs/`
+give the commands; `runs/record_top_long_nets.rst` covers `top-route-6` and
+`top-route-7`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `lane-signoff-5` |
-| Sign-off, top | SIGNOFF PASS | every check ran, 25 pass; slack and electrical open, record not yet; levels passes on its own | `top5-full`, `top5-levels` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `lane-signoff-6` (27 checks in `lane-signoff-5`, recorded) |
+| Sign-off, top | SIGNOFF PASS | every check ran, 27 pass; slack and electrical open, record not yet | `top7-full` |
 | Setup at SS with OCV, partition | 0 ps | +109.3 ps (every mode and corner) | `lane-signoff-5` |
 | Hold at SS and FF, partition | 0 ps | +3.8 ps (worst of all) | `lane-signoff-5` |
-| Setup, top (every mode and corner) | 0 ps | +1.4 ps (estimate: SRAM view typical only) | `top5-full` |
-| Hold, top, func | 0 ps | met at SS, TT and FF | `top5-full` |
-| Hold, top, shift | 0 ps | -8.8 ps at SS, -5.7 ps at FF, one scan input path (1 to 3 endpoints) | `top5-full` |
-| Port skew, top | 50 ps func, 250 ps shift | met (core_clk 27.3 ps at SS) | `top5-full` |
-| Slew, top | 320 ps | 525 ps at SS, 57 pins over, all on delay cells before SRAM write pins | `top5-full` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 558.3 ps and 87.4 ps (SS), 339.6 ps and 62.7 ps (FF) | `checks-5` |
-| rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.5 ps and 19.5 ps (SS), 140.0 ps and 13.4 ps (FF) | `checks-5` |
+| Setup, top (every mode and corner) | 0 ps | +16.7 ps (estimate: SRAM view typical only) | `top7-full` |
+| Hold, top, func | 0 ps | +15.8 ps (SS), +6.1 ps (FF) | `top7-full` |
+| Hold, top, shift | 0 ps | -7.5 ps at SS on one scan input path into a partition's rx chain; +2.7 ps (TT), +7.0 ps (FF) | `top7-full` |
+| Port skew, top | 50 ps func, 250 ps shift | met (28.3 ps) | `top7-full` |
+| Slew, top | 320 ps | 366 ps at SS, 3 pins over (57 pins, worst 525 ps, in `top5-full`) | `top7-full` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 562.6 ps and 88.1 ps (SS), 345.1 ps and 65.9 ps (FF) | `checks-7` |
+| rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.8 ps and 19.5 ps (SS), 140.2 ps and 13.4 ps (FF) | `checks-7` |
 | Gray-bus spread and delay | 150 ps, 700 ps | 47.4 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `checks-5` |
-| Flat timing across the hierarchy | 0 ps | func: setup +5.2 ps, hold +17.3 ps (SS) and +0.1 ps (FF); shift: hold -3.9 ps (SS), -2.7 ps (FF) inside one partition's rx chain | `checks-5` |
+| Flat timing across the hierarchy | 0 ps | func: setup +16.9 ps, hold +15.8 ps (SS) and +7.0 ps (FF); shift: hold -23.7 ps (SS) into one partition's rx-clocked flops, +5.1 ps (FF) | `checks-7` |
 | Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists over 9 locks and 16 later markers | `checks-5` |
-| Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `top5-full` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.21% (VDD), 1.61% (VSS) | `lane-signoff-5`, `top5-full` |
-| DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `lane-signoff-5`, `top5-full` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12% (60.95% on `lane-route-4`), top 50.90% (both missed) | `lane-route-5`, `top-route-5` |
-| Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `lane-signoff-5`, `top5-full` |
-| Channels between partitions | at most 10 um | 5.94 um | `top-route-5` |
+| Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `top7-full` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS) | `lane-signoff-6`, `top7-full` |
+| DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `lane-signoff-6`, `top7-full` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12% (60.95% on `lane-route-4`), top 51.16% (50.90% on `top-route-5`; both missed) | `lane-route-5`, `top-route-7` |
+| Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `lane-signoff-6`, `top7-full` |
+| Channels between partitions | at most 10 um | 5.94 um | `top-route-7` |
 | SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `checks-5` |
 | Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 35,630 placed | `lane-signoff-5` |
-| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,161 placed with 5,583 hold cells | `top5-full` |
-| Power (workload, TT) | none | partition 19.4 mW; top 167.3 mW with the partitions and SRAMs (estimate) | `lane-signoff-5`, `top5-full` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `lane-signoff-5`, `top5-full` |
-| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | `lane-signoff-5`, `top5-full` |
+| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,898 placed | `top7-full` |
+| Power (workload, TT) | none | partition 19.4 mW; top 244.9 mW with the four partitions and the SRAMs (estimate; `top5-full` read 167.3 mW, 77.5 mW less, which is four times the partition's 19.4 mW) | `lane-signoff-6`, `top7-full` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `lane-signoff-6`, `top7-full` |
+| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | `lane-signoff-6`, `top7-full` |
 | Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL of both levels; on the final netlists (outputs only) | `scripts/reset_sim.py`, `checks-5` |
 | Scan shift simulation | every chain | 16 partition chains (5,450 flops); 96 top chains (31,964 flops, longest 452), on the final netlists | `checks-5` |
 
@@ -71,7 +77,7 @@ the value nearest the plan, and the count is reported as it is
 
 ![Routed top](runs/fdi_top_routed.png)
 
-The routed top (`top-route-5`), M2 to M7.
+The routed top (`top-route-7`), M2 to M7.
 
 ![Routed partition](runs/fdi_lane_routed.png)
 
@@ -81,28 +87,36 @@ The routed partition (`lane-route-5`).
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The top's shift-mode hold on one scan input path (-8.8 ps at SS) and the
-  57 slew pins. The delay cells that the hold repair after global route adds
-  in front of the SRAM write pins drive the write-channel wires, and no slew
-  repair follows that step. The ECO stage (`make top-eco`) repairs them in
-  its sessions (`top-eco-2`: 43 slew nets, 21 hold endpoints), but its
-  detailed routing does not converge yet: it stopped on DRT-1231 at the
-  scan-enable pin of an untouched flop, and with the retry that unroutes
-  that cell's nets (`top-eco-3`) its first pass swept the whole die with
-  21,383 violations, as a full route does, and was stopped.
+- The top's shift-mode hold on one scan input into a partition's rx chain
+  (-7.5 ps at SS, `top7-full`) and flat shift hold into the rx-clocked
+  flops of u_lane3 (-23.7 ps at SS, scan_in[83] and two rx_data3 bits,
+  `checks-7`). The partition's views were written with an ideal edge on
+  rx_clk, while the top's tree delivers 37 to 40 ps of slew there at SS; with
+  that slew the hold arc of scan_in[3] grows from 33.2 to 45.2 ps. The views
+  now take it (commit `be15f78`), and the top's repair will see it in the
+  next build. The remaining gap of about 6 ps between flat timing and the
+  view is what the shift session's 10 ps margin is meant to cover.
+- Three slew pins at the top (worst 0.366 ns at SS, `top7-full`): a BUFx2
+  from placement drives cfg_marker_period[8] to three partitions, the
+  farthest 170 um away. The flow now starts each such net with a BUFx4
+  (commit `7227bdc`, 35 nets), not yet built into a layout.
+- The ECO stage (`make top-eco`) is not needed by the current flow, and its
+  detailed route is a full route: the router takes the routed database as
+  unrouted (`top-eco-3`: track assignment over every net, a first pass with
+  21,383 violations against the full route's 21,536). Routing only the
+  changed nets, with the others held as fixed wiring, is not written
+  (`runs/record_top_long_nets.rst`, section 1).
 - Utilization at both levels after three attempts each (hold margin, chains
-  stitched by clock leaf, delay cells for hold): the partition 61.12% against
-  at most 61%, the top 50.90% against at most 49%. At the top, about 3,150 of
-  the 5,583 hold cells delay the rx_data inputs, whose budget counts from the
-  rx clock's edge at the port while the partitions' registers take the clock
-  about 117 ps later at FF (`runs/record_closure_hold.rst`).
-- Flat shift hold inside a partition's rx chain (-3.9 ps at SS), which the
-  partition's view reads as met.
-- The top's layout was made with the partition views of `lane-route-4`, and
-  sign-off read those of `lane-route-5`. The top's row in `runs/signoff.csv`
-  waits for a passing run on one consistent build.
-- `make signoff` from a clean checkout and the release run have not been
-  made.
+  stitched by clock leaf, delay cells for hold), and a fourth at the
+  partition (area recovery, 0.14%): the partition 61.12% against at most
+  61%, the top 51.16% against at most 49%. At the top, about 3,150 hold cells
+  delay the rx_data inputs, whose budget counts from the rx clock's edge at
+  the port while the partitions' registers take the clock about 117 ps later
+  at FF (`runs/record_closure_hold.rst`), and the repairs after global route
+  add about 750 cells (49,161 placed cells on `top-route-5`, 49,898 on
+  `top-route-7`; `runs/record_top_long_nets.rst`).
+- `make signoff` from a clean checkout, the release run and the top's row in
+  `runs/signoff.csv` wait for a layout built with the fixes above.
 - Partition mutants 17, 21 and 108 and top mutants 14 and 96 survive within
   the bars. None changes a port of the top in an RTL simulation, and 21 and
   108 change only `sts_marker_bad`, which the top leaves unconnected
@@ -135,8 +149,10 @@ synthesized netlist.
 
 `make signoff` builds both levels from the RTL to GDS, the partition's views
 in between and the top's views after, then runs `signoff run` on the
-partition and the top and every project check, and fails at the end if any
-check failed. It takes hours and runs outside CI. The stages are also
+partition (beside the top's build) and on the top, and every project check,
+and fails at the end if any check failed. `make signoff RELEASE=1` runs the
+sign-off command with `--release --record`. It takes hours and runs outside
+CI. The stages are also
 available one by one: `make lane-place`, `lane-cts`, `lane-route`,
 `lane-final`, `lane-abstract` (LEF and Liberty of each corner in
 `build/fdi_lane/views`), `top-place`, `top-cts`, `top-grt`, `top-route`,

@@ -140,5 +140,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 # Final
 # -----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL  = $(TOP_ROOT)/flow/common/final_report.tcl
+# Ahead of the stock extraction, threshold-voltage swaps of the same
+# footprint repair the last slew and hold misses of the routed layout
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_vt_swap.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

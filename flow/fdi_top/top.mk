@@ -29,7 +29,7 @@ top-stamps:
 	    flow/$(TOP)/scan_stitch.tcl \
 	  --stage grt flow/$(TOP)/report.tcl flow/$(TOP)/grt_shift.tcl flow/$(TOP)/sram_crossing.tcl \
 	  --stage route \
-	  --stage final flow/$(TOP)/report.tcl
+	  --stage final flow/$(TOP)/report.tcl flow/common/final_report.tcl
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \
 	  --stage synth --stage floorplan flow/$(TOP)/scan_swap.tcl \
 	  --stage place flow/common/scan_stitch.tcl \

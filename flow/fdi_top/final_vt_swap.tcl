@@ -1,0 +1,230 @@
+# =============================================================================
+# final_vt_swap.tcl
+# Threshold-voltage swaps on the routed top, ahead of the final views
+# =============================================================================
+
+# The last few slew and hold misses of the routed top are repaired here by
+# swapping a cell for its twin in the other threshold flavour. The twins of
+# the kit's RVT and LVT libraries have the same outline and the same pin
+# shapes, which this script checks for every swap, so the routing stays as
+# it is and the layout needs no detailed routing again.
+#
+# The step runs in the final report ahead of the stock extraction. It
+# extracts the routed layout with the kit's rules, reads the result at each
+# corner, and then:
+#   - drives each net with a pin within SLEW_MARGIN of its slew limit from
+#     the LVT twin of its RVT driver, where the hold slack through that
+#     driver stays above HOLD_FLOOR;
+#   - launches each hold path with less than HOLD_FLOOR of slack from the
+#     RVT twin of its LVT register, where the setup slack through that
+#     register stays above SETUP_FLOOR.
+# A swap that breaks its condition is undone. What is left is reported, and
+# the sign-off command judges the layout in both modes. The check of shift
+# mode is left to it: this step sees the functional constraints only.
+#
+# On release-1 the routed top ended with 12 pins 1 to 7 ps over the 320 ps
+# limit (a BUFx5 from placement driving 52 pins, and two port buffers of
+# scan outputs) and one scan hop 0.6 ps short of hold at FF. On a copy of
+# that layout this step swapped 24 drivers to LVT and one register to RVT,
+# and the final report then read no slew violation and hold +1.4 ps at FF
+# (runs/record_release.rst).
+
+source [file join [file dirname [info script]] .. common final_report.tcl]
+
+# Times in ps, the library's unit. The slew limit is the library's
+# default_max_transition.
+namespace eval vt_swap {
+  variable slew_limit  320.0
+  variable slew_margin 0.03
+  variable hold_floor  1.0
+  variable setup_floor 10.0
+  variable max_swaps   40
+}
+
+# Sorted pin shapes of a master's terminal
+proc vt_swap::shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# The twin of a master in flavour R or L, or "" where the kit has none with
+# the same outline, terminals and pin shapes
+proc vt_swap::twin {master flavour} {
+  set name [$master getName]
+  if {![regexp {^(.+_ASAP7_75t_)([RL])$} $name -> stem current]} {
+    return ""
+  }
+  if {$current eq $flavour} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster ${stem}$flavour]
+  if {$other eq "NULL"} {
+    return ""
+  }
+  if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+    return ""
+  }
+  if {[llength [$master getMTerms]] != [llength [$other getMTerms]]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set twin_term [$other findMTerm [$mterm getName]]
+    if {$twin_term eq "NULL" || [vt_swap::shapes $mterm] ne [vt_swap::shapes $twin_term]} {
+      return ""
+    }
+  }
+  return [$other getName]
+}
+
+# Worst slack through the output pins of an instance, in ps
+proc vt_swap::slack_through {inst min_max} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay $min_max -through $pin] {
+      set slack [get_property $path slack]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc vt_swap::swap {inst master} {
+  replace_cell $inst $master
+}
+
+# -----------------------------------------------------------------------------
+# Extraction of the routed layout
+# -----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set vt_swap::spef $::env(RESULTS_DIR)/6_vt_swap.spef
+write_spef $vt_swap::spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $vt_swap::spef
+}
+
+set vt_swap::block [ord::get_db_block]
+set vt_swap::done 0
+utl::info FLW 990 "Before the swaps: [sta::max_slew_violation_count] slew violations;\
+  setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps."
+
+# -----------------------------------------------------------------------------
+# Slew: LVT drivers
+# -----------------------------------------------------------------------------
+
+# A design limit a few per cent below the library's 320 ps lists the pins
+# near it as violators. The library's limit applies again afterwards.
+set vt_swap::limit [expr {$vt_swap::slew_limit * (1.0 - $vt_swap::slew_margin)}]
+set_max_transition $vt_swap::limit [current_design]
+set vt_swap::near [sta::max_slew_violation_count]
+with_output_to_variable vt_swap::text {
+  report_check_types -max_slew -violators
+}
+set_max_transition $vt_swap::slew_limit [current_design]
+
+set vt_swap::pins {}
+foreach line [split $vt_swap::text "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    lappend vt_swap::pins $pin_name
+  }
+}
+set vt_swap::pins [lsort -unique $vt_swap::pins]
+# The report is read as text, so its count must match the tool's
+if {[llength $vt_swap::pins] != $vt_swap::near} {
+  utl::error FLW 989 "Read [llength $vt_swap::pins] pins near the slew limit from the report, against $vt_swap::near counted."
+}
+utl::info FLW 988 "$vt_swap::near pins within [expr {round($vt_swap::slew_margin * 100)}]% of the slew limit."
+
+set vt_swap::drivers {}
+foreach pin_name $vt_swap::pins {
+  set iterm [$vt_swap::block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    # A port of the top: its driver is the buffer at the port
+    set bterm [$vt_swap::block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 991 "Slew pin $pin_name is neither an instance pin nor a port."
+    }
+    set net [$bterm getNet]
+  } else {
+    set net [$iterm getNet]
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend vt_swap::drivers [[$term getInst] getName]
+    }
+  }
+}
+
+foreach inst [lsort -unique $vt_swap::drivers] {
+  set db_inst [$vt_swap::block findInst $inst]
+  set old [[$db_inst getMaster] getName]
+  set new [vt_swap::twin [$db_inst getMaster] L]
+  if {$new eq "" || $vt_swap::done >= $vt_swap::max_swaps} {
+    utl::info FLW 992 "Slew driver $inst ($old) has no LVT twin of the same footprint, or the swap budget is spent; left as it is."
+    continue
+  }
+  vt_swap::swap $inst $new
+  set hold [vt_swap::slack_through $inst min]
+  if {$hold < $vt_swap::hold_floor} {
+    vt_swap::swap $inst $old
+    utl::info FLW 993 "Slew driver $inst: LVT would leave hold [format %.1f $hold] ps through it; undone."
+  } else {
+    incr vt_swap::done
+    utl::info FLW 994 "Slew driver $inst: $old to $new (hold through it [format %.1f $hold] ps)."
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Hold: RVT launching registers
+# -----------------------------------------------------------------------------
+
+# The starts are listed first, since a swap makes the path objects stale
+set vt_swap::starts [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                -slack_max $vt_swap::hold_floor] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+  set slack [get_property $path slack]
+  if {![dict exists $vt_swap::starts $inst] || $slack < [dict get $vt_swap::starts $inst]} {
+    dict set vt_swap::starts $inst $slack
+  }
+}
+
+dict for {inst before} $vt_swap::starts {
+  set db_inst [$vt_swap::block findInst $inst]
+  set old [[$db_inst getMaster] getName]
+  set new [vt_swap::twin [$db_inst getMaster] R]
+  if {$new eq "" || $vt_swap::done >= $vt_swap::max_swaps} {
+    utl::info FLW 995 "Hold start $inst ($old) has no RVT twin of the same footprint, or the swap budget is spent; left as it is."
+    continue
+  }
+  vt_swap::swap $inst $new
+  set setup [vt_swap::slack_through $inst max]
+  set hold [vt_swap::slack_through $inst min]
+  if {$setup < $vt_swap::setup_floor || $hold <= $before} {
+    vt_swap::swap $inst $old
+    utl::info FLW 996 "Hold start $inst: RVT would leave setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; undone."
+  } else {
+    incr vt_swap::done
+    utl::info FLW 997 "Hold start $inst: $old to $new (hold [format %.1f $before] to [format %.1f $hold] ps, setup [format %.1f $setup] ps through it)."
+  }
+}
+
+# With the design's limit set, pins that carry no library limit (those of
+# the SRAMs and the partitions) are counted as well
+utl::info FLW 998 "After $vt_swap::done swaps: [sta::max_slew_violation_count] pins over the\
+  design's 320 ps slew limit; setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps."
+file delete $vt_swap::spef

@@ -140,7 +140,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 # Final
 # -----------------------------------------------------------------------------
 
-# Ahead of the stock extraction, threshold-voltage swaps of the same
-# footprint repair the last slew and hold misses of the routed layout
-export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_vt_swap.tcl
+# Ahead of the final database, the threshold-voltage swaps that
+# vt_swap.tcl listed repair the last slew and hold misses of the routed
+# layout (top.mk)
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_swap_apply.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

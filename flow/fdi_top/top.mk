@@ -29,7 +29,7 @@ top-stamps:
 	    flow/$(TOP)/scan_stitch.tcl \
 	  --stage grt flow/$(TOP)/report.tcl flow/$(TOP)/grt_shift.tcl flow/$(TOP)/sram_crossing.tcl \
 	  --stage route \
-	  --stage final flow/$(TOP)/report.tcl flow/common/final_report.tcl
+	  --stage final flow/$(TOP)/report.tcl flow/common/final_report.tcl flow/$(TOP)/vt_swap.tcl
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \
 	  --stage synth --stage floorplan flow/$(TOP)/scan_swap.tcl \
 	  --stage place flow/common/scan_stitch.tcl \
@@ -74,7 +74,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The swaps of threshold voltage are chosen in a session of their own on
+# the routed database (vt_swap.tcl) and applied in the final report
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256 | $(TOP_RESULTS)/5_route.odb
+	VT_SWAP_INPUT=$(CURDIR)/$(TOP_RESULTS)/5_route.odb VT_SWAP_SDC=$(CURDIR)/$(TOP_RESULTS)/5_route.sdc \
+	  VT_SWAP_LIST=$(CURDIR)/$(TOP_RESULTS)/6_vt_swap.tcl \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # -----------------------------------------------------------------------------

@@ -323,3 +323,21 @@ test or run that covers it.
      - ``signoff run`` on ``top-route-7``: setup +16.7 ps, 3 slew pins left
        (worst 0.366 ns on a net to three partitions), so the finding stays
        open
+   * - L11
+     - The routed top of ``release-1`` ended a few ps short after the
+       flow's last repair: 12 pins 1 to 7 ps over the 320 ps slew limit at
+       SS (a BUFx5 from placement that drives 52 pins, and two port buffers
+       of scan outputs) and one direct scan hop 0.6 ps short of hold at FF.
+       A repair that adds or moves cells there needs detailed routing again.
+     - medium
+     - The final stage swaps cells for their twins in the other threshold
+       flavour, which have the same outline and pin shapes: LVT drivers for
+       nets with a pin within 3% of the slew limit, and an RVT launching
+       register for hold paths under 1 ps, each kept only if hold or setup
+       through the cell stays in hand (25 swaps). The swaps are chosen in a
+       session of their own, because OpenRCX reorders the wires it
+       extracts: a database written after it lost shapes (20,618 spacing
+       violations and 9 shapes missing from the GDS in the sign-off run
+       of commit 25c0deb).
+     - ``signoff run`` slack and electrical on the final layout of
+       ``release-1`` (``runs/record_release.rst``, section 8)

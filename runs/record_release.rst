@@ -5,7 +5,8 @@ Release run from a clean checkout
 Run ``release-1`` is ``make signoff RELEASE=1`` on a fresh clone of commit
 d96ffb3, with ``build/`` an empty folder and nothing else on the machine
 (15 cores of an Intel Xeon at 2.0 GHz, 48 GB). It started at 13:53 UTC on
-2026-12-21. From 15:40 to 17:05 two jobs of four threads each (the
+2026-12-21 and went on in a second session on the same build folder
+(sections 5 to 9). From 15:40 to 17:05 two jobs of four threads each (the
 testbench runs of section 4 of the record of the surviving mutants) ran
 beside it, and from 17:50 a niced ``make ci``. The partition was rebuilt, recorded and signed off under the
 release bars, and the top was built through global routing into detailed
@@ -116,11 +117,189 @@ half hours, more than one session holds. ORFS redoes a stage only when its
 inputs change, so a later session on the same build folder goes on from
 the top's detailed route.
 
-4 Not run
-=========
+4 Not run in the first session
+==============================
 
 The top's detailed route, final report, GDS and views, the hand-off views
 of ``make views``, the top's sign-off and release runs, and every project
 check on the final netlists (flat timing, clock trees, Gray buses, latency,
 scan shift, reset simulation, SLVT share, utilization) were not reached.
-The top's figures in the README stay those of ``top7-full`` and ``checks-7``.
+
+5 Second session: the build goes on
+===================================
+
+At 20:05 UTC the clone moved to commit 58ba29e, and ``make signoff
+RELEASE=1`` ran again on the kept build folder. The commits after d96ffb3
+change no input of any build stage: the stage hashes stayed the same, and
+ORFS went on from the top's global route. They changed the sign-off
+recipe (the partition's release run beside the top's build), the
+partition's sign-off configuration (its own testbench as an extra bench)
+and documents.
+
+The partition's two runs were made again under that configuration, beside
+the top's detailed route:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_lane.toml -j 8 --record                 (20:05 to 20:31)
+   SIGNOFF PASS fdi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/fdi_lane.toml --release -j 8 --out build/signoff_release/fdi_lane   (20:31 to 20:59)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdi_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The recorded figures are those of section 1, and ``runs/signoff.csv`` did
+not change. The mutants read 93.3% and 95.0% by the design's own bench
+alone, which binds at a release; mutant 17 survives.
+
+The top's detailed route ran from 20:06 to 22:46 (2 h 42 min on 12
+threads, eight of the cores shared with the partition's runs until 20:59)
+and left 0 violations. The counts after passes 0 to 6 were 21,079, 2,555,
+2,026, 49, 3, 3 and 0. The final report of the flow read:
+
+.. code-block:: text
+
+   corner   check    worst (ps)   tns (ps)
+   slow     setup          19.8        0.0
+   slow     hold            7.8        0.0
+   fast     setup         259.1        0.0
+   fast     hold           -0.6       -0.6
+   cells        49449
+   utilization  50.2%
+
+6 The top's sign-off on the routed layout
+=========================================
+
+The top's recording run (``signoff run signoff/fdi_top.toml -j 8
+--record``) started at 23:31 on the final layout and its views. Of the
+checks that it finished, 25 passed, among them LVS, routing, IR drop,
+clocks, equivalence, crossings, bench, coverage, gate simulation and the
+RTL comparison. Two were open:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 701 s
+         fail slew/func/SS: 12 pins over; worst _58490_/B 0.3272 ns (at most 0.32), _58510_/B 0.3271 ns (at most 0.32)
+   OPEN  slack        40 of 42 items passed, 707 s
+         fail hold/func/FF: -0.000593 ns (at least 0), u_deinterleave0.fec_data[472]$_SDFF_PP0_/QN to
+              u_deinterleave0.g_slot[2].odd_entry[232]$_DFF_P_/SI; 1 of 22792 endpoints miss, by 0.000593 ns in all
+         fail hold/shift/FF: the same endpoint, by the same 0.593 ps
+
+The shift-mode hold at SS that missed by 7.5 ps in ``top7-full`` and the
+three slew pins of that run (worst 0.366 ns) are gone: the partition views
+with the top's rx_clk slew and the long-net buffers did what they were made
+for. The run was stopped at 00:14, before its DRC and mutant checks ended,
+once the cause of both misses was known:
+
+- Ten of the twelve slew pins are B pins of OA21x2 cells on one net, which
+  ``place7756``, a BUFx5 (RVT) from placement, drives to 52 sinks. The
+  extracted net holds 22.7 fF of wire and 233 resistor segments. The flow's
+  estimate at global route counted no violation there. The other two are the
+  port buffers of ``scan_out[50]`` and ``scan_out[53]`` (BUFx2, RVT), at
+  326 ps and 322 ps.
+- The hold miss is a direct scan hop inside ``u_deinterleave0``: the QN pin
+  of one register drives the SI pin of the next, with no cell between, and
+  the two registers hang on different clock branches (launch at 287.7 ps,
+  capture at 322.3 ps at FF).
+
+7 Threshold-voltage swaps
+=========================
+
+A repair that adds or moves cells on the routed top needs detailed routing
+again, which the ECO stage has not yet done without breaking other nets
+(``runs/record_top_long_nets.rst``, section 1). The misses above are a few
+ps each, and the kit's RVT and LVT cells of one name have the same outline
+and pin shapes. The final stage therefore now swaps cells for their twins
+of the other flavour. The pin-shape check is in the script, so the routing
+stays valid:
+
+- the driver of each net with a pin within 3% of the 320 ps limit takes its
+  LVT twin, where hold through it stays above 1 ps;
+- the launching register of each hold path under 1 ps takes its RVT twin,
+  where setup through it stays above 10 ps and hold improves.
+
+The first version (commit 9708340) chose and applied the swaps in the final
+report's own session, after extracting the layout. A probe on a copy of the
+routed top read:
+
+.. code-block:: text
+
+   [INFO FLW-0990] Before the swaps: 12 slew violations; setup 19.8 ps, hold -0.6 ps.
+   [INFO FLW-0988] 54 pins within 3% of the slew limit.
+   [INFO FLW-0994] Slew driver place7756: BUFx5_ASAP7_75t_R to BUFx5_ASAP7_75t_L (hold through it 148.2 ps).
+   ... 23 more drivers: 16 partition-input BUFx4 and 7 port BUFx2 ...
+   [INFO FLW-0997] Hold start u_deinterleave0.fec_data\[472\]$_SDFF_PP0_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+                   (hold -0.6 to 9.0 ps, setup 288.5 ps through it).
+
+After it the final report read setup +19.8 ps and hold +10.0 ps at SS, and
+hold +1.4 ps at FF, with no slew violation. The count of 13 in FLW-0998
+comes from the design limit that the step sets and restores: with it, pins
+of the SRAMs and partitions, which carry no library limit, are counted too.
+
+The top's sign-off run on that layout (commit 25c0deb, from 00:37) passed
+slack and electrical, but failed LVS (9 wires and vias of the database
+missing from the GDS) and routing (20,618 spacing violations on M2 to M7),
+which had both passed on the same route before the swaps. The cause is the
+order of steps: OpenRCX reorders the wires that it extracts, and the stock
+final report writes the database before it extracts, while the swap step
+extracted first. A DEF written from the routed database before and after
+``extract_parasitics`` shows it: 74.4 MB against 43.4 MB, with the wires of
+the first net that differs redrawn. The run was stopped at 01:17.
+
+Commit 93e9444 splits the step. ``flow/fdi_top/vt_swap.tcl`` chooses the
+swaps in a session of its own on ``5_route.odb`` and writes them to
+``6_vt_swap.tcl`` without writing a database, and
+``flow/fdi_top/final_swap_apply.tcl`` applies that list with ``swapMaster``
+in the final report, before the stock step writes the final database. It
+chose the same 25 swaps.
+
+8 The top's recording run on the final layout
+=============================================
+
+Commit 93e9444 rebuilt only the top's final stage (01:04 to 01:14; the
+stage hashes of every earlier stage stayed the same). Its final report read
+setup +19.8 ps and hold +10.0 ps at SS, setup +259.1 ps and hold +1.4 ps at
+FF. The top's recording run then ran on it alone:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_top.toml -j 14 --record                 (01:14 to 01:44)
+   PASS  slack        42 of 42 items passed, 318 s
+   PASS  electrical   13 of 13 items passed, 310 s
+   PASS  lvs          7 of 7 items passed, 924 s
+   PASS  mutants      2 of 2 items passed, 1426 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fdi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures of this run are given below. The timing excerpts of
+``runs/timing/fdi_top`` come from it.
+
+.. csv-table:: Top figures of ``release-1`` (recording run, commit 93e9444)
+   :header-rows: 1
+
+   Figure, Limit, Value
+   setup slack (worst of modes and corners), 0 ps, +15.0 ps (func SS; estimate: SRAM view typical only)
+   hold slack at SS / TT / FF, 0 ps, "+10.0 ps, +7.5 ps, +1.4 ps (func and shift)"
+   slew, 320 ps, 307.8 ps at SS (_58490_/B); 0 pins over
+   port skew of core_clk at SS (func) and scan_clk (shift), "50 ps, 250 ps", "21.6 ps, 21.7 ps"
+   clock slew at TT, 60 ps, 51.3 ps
+   static IR drop, 2.5%, "2.25% (VDD), 1.64% (VSS); estimate: SRAM power from Liberty"
+   lines and branches, 90%, "100% and 99.3%"
+   mutants over all modules and in control logic, "85%, 70%", "29 of 30, 19 of 20 (14 and 96 survive)"
+   DRC, no class beyond a stock block's, "pass (126 of 630 windows)"
+   power (workload at TT), none, 245.0 mW with the four partitions and the SRAMs (estimate)
+   cell area, none, "7,805.7 um2"
+
+The top's row is now in ``runs/signoff.csv``.
+
+9 Not run in the second session
+===============================
+
+The top's release run (``signoff run signoff/fdi_top.toml --release``),
+which compares these figures with the record, the hand-off views of the
+final layout (the views of section 6 were built from the layout before the
+swaps, and their rebuild was stopped), and the project checks on the final
+netlists were not run: each was started and stopped, or not started, so
+that the session could land its results. They need about 1.5 hours on this
+build folder. Until they run, the release is not complete, and the
+project checks' figures in the README stay those of ``checks-7``.

@@ -52,3 +52,7 @@ drt-probe-1,fdi_top,996f903,"scratch session on the routed top-route-7: wires of
 lane-bench-1,fdi_lane,25003e6,"coverage and mutants with the partition's own testbench as an extra bench (--only design,bench,coverage,mutants): mutants 29 of 30 and 20 of 20, 17 survives",-,-,-,-,-,-,-
 release-1,fdi_lane,d96ffb3,"make signoff RELEASE=1 from a clean checkout: rebuilt to the netlist of lane-route-5; recording run SIGNOFF PASS (27), release run SIGNOFF PASS (28, record 16 of 16)",+109.3,0,+3.8,0,pass,"5,080.1",61.12%
 release-1,fdi_top,d96ffb3,"make signoff RELEASE=1 from a clean checkout, first top with the rx_clk slew views and long-net buffers: global route reached (49,374 cells); detailed route stopped in its third pass when the session ended",+60.4 (flow estimate at global route),0,func +2.1 / shift +9.2 (flow estimates at global route),0,"21,079 and 2,555 after passes 0 and 1; stopped in pass 2",-,-
+release-1,fdi_lane,58ba29e,"second session on the kept build, with the partition's own testbench as an extra bench: recording run SIGNOFF PASS (27), release run SIGNOFF PASS (28, record 16 of 16); signoff.csv unchanged",+109.3,0,+3.8,0,pass,"5,080.1",61.12%
+release-1,fdi_top,58ba29e,"detailed route 0 violations after 7 passes (2 h 42 min); recording run stopped with slack (hold -0.6 ps at FF on one scan hop) and electrical (12 slew pins, worst 0.327 ns) open, 25 other checks passed",+19.8 (flow),0,-0.6 (FF),0,0 (router),-,50.2% (flow report)
+release-1-vt1,fdi_top,25c0deb,"threshold-voltage swaps chosen and applied after extraction in the final report: slack and electrical pass, LVS (9 shapes missing from the GDS) and routing (20,618 spacing violations) fail because OpenRCX reordered the wires before the database was written; stopped",-,-,-,-,fail,-,-
+release-1-vt2,fdi_top,93e9444,"swaps chosen in a session of their own (25: 24 LVT drivers, 1 RVT register), applied before the final database; recording run SIGNOFF PASS fdi_top (29), top row written to runs/signoff.csv",+15.0,0,+1.4 (FF),0,pass,"7,805.7",-

@@ -11,55 +11,59 @@ codewords A and B as 480-bit beats for the FEC decoder.
 
 ![Floorplan of the top](runs/fdi_top_small.png)
 
-The routed top (run `top-route-7`): the four partitions in the west column,
+The routed top (run `release-1`): the four partitions in the west column,
 SRAM columns A and B, and the top's cells by unit.
 
 ## Status
 
-The design is not signed off. The partition `fdi_lane` passes the sign-off
-command under the release bars (`SIGNOFF PASS fdi_lane`, 28 checks, record
-16 of 16) in the release run `release-1`, `make signoff RELEASE=1` from a
-clean checkout of commit `d96ffb3`, which rebuilt the layout of
-`lane-route-5` to the same netlist (`runs/record_release.rst`). The top
-`fdi_top` of that run was in the third pass of detailed routing when the
-session that held it ended, so the release is not complete. Its latest full
-sign-off run is `top7-full` on `top-route-7` (flow of commit `fdc28d9`,
-partition views of `lane-route-5`), which passes 27 checks: every functional
-timing check at every corner, DRC, LVS, IR drop, clocks, power, coverage,
-mutants and levels among them. Open there are one scan-input hold endpoint
-in shift at SS (-7.5 ps), three slew pins (worst 0.366 ns) and the top's
-record. Flat timing passes in func and misses shift hold at SS by 23.7 ps on
-the inputs of a partition's rx-clocked flops. Both timing misses come from
-partition views that wrote the rx_clk arcs with an ideal clock edge, and the
-slew pins from a short driver of a long net. The flow fixes both (commits
-`be15f78` and `7227bdc`), and `release-1` is the first layout built with
-them. At its global route the flow's estimates read shift hold +9.2 ps,
-functional setup +60.4 ps and hold +2.1 ps, no overflow and one slew pin
-(327 ps), but no sign-off run has read that layout yet. Utilization misses
-its band at both levels. The RTL of both levels is frozen at commit
-`1b7edb6` (`runs/record_rtl_freeze.rst`). The figures below name the run
-that gave them, and the records in `runs/` give the commands;
-`runs/record_top_long_nets.rst` covers `top-route-6` and `top-route-7`.
+Both levels pass the sign-off command on the layout of the release run
+`release-1`, but the release is not complete, so the design is not signed
+off as released. The run is `make signoff RELEASE=1` from a clean checkout
+of commit `d96ffb3`, with `build/` empty, and it was continued on the same
+build folder in a second session at commits `58ba29e` to `93e9444`, whose
+changes before the final stage alter no input of any build stage
+(`runs/record_release.rst`).
+
+- The partition `fdi_lane` passes under the release bars
+  (`SIGNOFF PASS fdi_lane`, 28 checks, record 16 of 16). Its rebuilt
+  layout is the netlist of `lane-route-5`.
+- The top `fdi_top` passes its recording run (`SIGNOFF PASS fdi_top`,
+  29 checks, run `release-1-vt2` on the final layout of commit `93e9444`),
+  and its row is in `runs/signoff.csv`. The layout is routed with no
+  router violation, and the final stage swaps 25 cells for their twins of
+  the other threshold voltage, which have the same footprint. Before those
+  swaps the same layout had 12 slew pins (worst 0.327 ns) and one scan hop
+  0.6 ps short of hold at FF.
+- Still to run on that layout: the top's release run under the release
+  bars, the hand-off views and the project checks (flat timing, clock
+  trees, Gray buses, latency, scan shift, reset simulation, SLVT share,
+  utilization). Their figures below stay those of `checks-7` on
+  `top-route-7`.
+- Utilization misses its band at both levels, listed after three attempts.
+
+The RTL of both levels is frozen at commit `1b7edb6`
+(`runs/record_rtl_freeze.rst`). The figures below name the run that gave
+them, and the records in `runs/` give the commands.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 28 checks, record 16 of 16 | `release-1` (recorded: `lane-signoff-5`, same figures in `release-1`) |
-| Sign-off, top | SIGNOFF PASS | every check ran, 27 pass; slack and electrical open, record not yet | `top7-full` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded; the release run is still to run | `release-1-vt2` |
 | Setup at SS with OCV, partition | 0 ps | +109.3 ps (every mode and corner) | `lane-signoff-5`, `release-1` |
 | Hold at SS and FF, partition | 0 ps | +3.8 ps (worst of all) | `lane-signoff-5`, `release-1` |
-| Setup, top (every mode and corner) | 0 ps | +16.7 ps (estimate: SRAM view typical only) | `top7-full` |
-| Hold, top, func | 0 ps | +15.8 ps (SS), +6.1 ps (FF) | `top7-full` |
-| Hold, top, shift | 0 ps | -7.5 ps at SS on one scan input path into a partition's rx chain; +2.7 ps (TT), +7.0 ps (FF) | `top7-full` |
-| Port skew, top | 50 ps func, 250 ps shift | met (28.3 ps) | `top7-full` |
-| Slew, top | 320 ps | 366 ps at SS, 3 pins over (57 pins, worst 525 ps, in `top5-full`) | `top7-full` |
+| Setup, top (every mode and corner) | 0 ps | +15.0 ps (estimate: SRAM view typical only) | `release-1-vt2` |
+| Hold, top, func | 0 ps | +10.0 ps (SS), +7.5 ps (TT), +1.4 ps (FF) | `release-1-vt2` |
+| Hold, top, shift | 0 ps | +10.0 ps (SS), +7.5 ps (TT), +1.4 ps (FF) | `release-1-vt2` |
+| Port skew, top | 50 ps func, 250 ps shift | 21.6 ps (core_clk, SS) and 21.7 ps (scan_clk, SS) | `release-1-vt2` |
+| Slew, top | 320 ps | 307.8 ps at SS, no pin over (12 pins over, worst 327 ps, before the swaps) | `release-1-vt2` |
 | core_clk insertion and skew, flat | 600 ps, 100 ps | 562.6 ps and 88.1 ps (SS), 345.1 ps and 65.9 ps (FF) | `checks-7` |
 | rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.8 ps and 19.5 ps (SS), 140.2 ps and 13.4 ps (FF) | `checks-7` |
 | Gray-bus spread and delay | 150 ps, 700 ps | 47.3 ps and 87.3 ps (SS), 24.6 ps and 44.3 ps (FF) on every partition copy | `checks-7` |
 | Flat timing across the hierarchy | 0 ps | func: setup +16.9 ps, hold +15.8 ps (SS) and +7.0 ps (FF); shift: hold -23.7 ps (SS) into one partition's rx-clocked flops, +5.1 ps (FF) | `checks-7` |
 | Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists of `top-route-5` and `top-route-7`, over 9 locks and 16 later markers | `checks-5`, `checks-7` |
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `top7-full` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS) | `lane-signoff-6`, `top7-full` |
-| DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `lane-signoff-6`, `top7-full` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS), estimate (SRAM power from Liberty) | `lane-signoff-6`, `release-1-vt2` |
+| DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `release-1`, `release-1-vt2` |
 | Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12% (60.95% on `lane-route-4`), top 51.16% (50.90% on `top-route-5`; both missed) | `lane-route-5`, `top-route-7` |
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `lane-signoff-6`, `top7-full` |
 | Channels between partitions | at most 10 um | 5.94 um | `top-route-7` |
@@ -67,8 +71,8 @@ that gave them, and the records in `runs/` give the commands;
 | Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 35,630 placed | `lane-signoff-5` |
 | Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,898 placed | `top7-full` |
 | Power (workload, TT) | none | partition 19.4 mW; top 244.9 mW with the four partitions and the SRAMs (estimate; `top5-full` read 167.3 mW, 77.5 mW less, which is four times the partition's 19.4 mW) | `lane-signoff-6`, `top7-full` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `lane-signoff-6`, `top7-full` |
-| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20 with the top's testbench (release bars), 29 of 30 and 20 of 20 with its own testbench as well; top 29 of 30 and 19 of 20 | `release-1`, `lane-bench-1`, `top7-full` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-1`, `release-1-vt2` |
+| Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20 with the top's testbench (release bars), 29 of 30 and 20 of 20 with its own testbench as well; top 29 of 30 and 19 of 20 | `release-1`, `lane-bench-1`, `release-1-vt2` |
 | Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, every reset register bit read on its flop (577 in the partition; 3,064 at the top with the four partitions, 11 removed by synthesis) | `scripts/reset_sim.py`, `checks-7` |
 | Scan shift simulation | every chain | 16 partition chains (5,450 flops); 96 top chains (31,964 flops, longest 452), on the final netlists of `top-route-5` and of `top-route-7` | `checks-5`, `checks-7` |
 
@@ -81,7 +85,7 @@ the value nearest the plan, and the count is reported as it is
 
 ![Routed top](runs/fdi_top_routed.png)
 
-The routed top (`top-route-7`), M2 to M7.
+The routed top (`release-1`), M2 to M7.
 
 ![Routed partition](runs/fdi_lane_routed.png)
 
@@ -91,19 +95,17 @@ The routed partition (`lane-route-5`).
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The top's shift-mode hold on one scan input into a partition's rx chain
-  (-7.5 ps at SS, `top7-full`) and flat shift hold into the rx-clocked
-  flops of u_lane3 (-23.7 ps at SS, scan_in[83] and two rx_data3 bits,
-  `checks-7`). The partition's views were written with an ideal edge on
-  rx_clk, while the top's tree delivers 37 to 40 ps of slew there at SS; with
-  that slew the hold arc of scan_in[3] grows from 33.2 to 45.2 ps. The views
-  now take it (commit `be15f78`), and the top's repair will see it in the
-  next build. The remaining gap of about 6 ps between flat timing and the
-  view is what the shift session's 10 ps margin is meant to cover.
-- Three slew pins at the top (worst 0.366 ns at SS, `top7-full`): a BUFx2
-  from placement drives cfg_marker_period[8] to three partitions, the
-  farthest 170 um away. The flow now starts each such net with a BUFx4
-  (commit `7227bdc`, 35 nets), not yet built into a layout.
+- The top's release run, the hand-off views of the final layout and the
+  project checks on the final netlists of `release-1` are still to run
+  (about 1.5 hours on the kept build folder). Flat timing last read shift
+  hold -23.7 ps at SS on `top-route-7` (`checks-7`), on the cause that the
+  partition views with the top's rx_clk slew now cover; it has not been
+  measured on `release-1`.
+- The top's final stage repairs its last slew and hold misses by
+  threshold-voltage swaps of the same footprint (review finding L11). A
+  first version that extracted and wrote the database in one session broke
+  the routing (`release-1-vt1`); the swaps are now chosen in a session of
+  their own.
 - The ECO stage (`make top-eco`) is not needed by the current flow and does
   not converge. The router does route only the unwired nets in its first
   pass (16 violations after 40% of the die with 50 nets unrouted,
@@ -121,13 +123,9 @@ Each miss stands in `signoff/pending` with its figure.
   at FF (`runs/record_closure_hold.rst`), and the repairs after global route
   add about 750 cells (49,161 placed cells on `top-route-5`, 49,898 on
   `top-route-7`; `runs/record_top_long_nets.rst`).
-- The release run `release-1` is not complete: the partition passed under
-  the release bars, and the top was in its third detailed-routing pass when
-  the session ended, after five and a half hours
-  (`runs/record_release.rst`). On this machine a whole release needs about
-  seven and a half hours, more than one session, so it goes on from the kept
-  build folder. The top's row in `runs/signoff.csv` waits for its passing
-  run.
+- On this machine the release needs more than one session (about 7.5 hours
+  from an empty build folder), so it goes on from the kept build folder
+  (`runs/record_release.rst`).
 - Partition mutant 17 and top mutants 14 and 96 survive within the bars, and
   none changes a port of the top in an RTL simulation. Partition mutants 21
   and 108 change only `sts_marker_bad`, which the top leaves unconnected. The
@@ -170,7 +168,9 @@ CI. The stages are also
 available one by one: `make lane-place`, `lane-cts`, `lane-route`,
 `lane-final`, `lane-abstract` (LEF and Liberty of each corner in
 `build/fdi_lane/views`), `top-place`, `top-cts`, `top-grt`, `top-route`,
-`top-final`, `top-eco` (the scripted ECO on the routed top: shift-mode hold
+`top-final` (with the threshold-voltage swaps of `flow/fdi_top/vt_swap.tcl`,
+chosen on the routed database and applied before the final database),
+`top-eco` (the scripted ECO on the routed top: shift-mode hold
 repair, functional slew, hold and setup repair and the routing of the
 changes, in the ORFS variant `eco`; sign-off reads it with
 `-D layout=build/fdi_top/results/asap7/fdi_top/eco`), `top-abstract`,

@@ -667,13 +667,18 @@ as a leaf's registers, so a shared leaf would clock the SRAM late.
 Each rx_clkN enters on the west edge on the track of its partition's
 ``rx_clk`` pin, so its top tree is the clock mux and the wire to one pin. In
 shift, scan_clk reaches each domain through its own clock mux. The hclk and
-rx_clkN trees are much shorter than core_clk's, so the ECO stage on the
-routed top adds buffers ahead of the scan input of the hclk and rx muxes
-until each group's mean arrival meets that of the core_clk registers. This
-leaves the functional clocks unchanged. Its first run (``top-eco-1``) added
-124 BUFx2 and brought each group to within 8 ps of the core_clk registers at
-SS, but stopped in detailed routing, so the layout of ``top-route-4`` has no
-such buffers.
+rx_clkN trees are much shorter than core_clk's, so the clock-tree stage of
+the top (``flow/fdi_top/cts_shift.tcl``, after the stock tree is built) adds
+BUFx2 delay cells ahead of the scan input of the hclk and rx muxes, in
+batches, until each group's mean arrival at the slow corner is within 10 ps of
+that of the core_clk registers. The cells take the clock routing rule, so
+detailed routing sees them once, and the functional clocks pass the muxes
+unchanged. In ``release-1`` the stage placed 20 cells ahead of the hclk mux
+and 22, 26, 30 and 31 ahead of the rx0 to rx3 muxes, and each group ended
+within 9.6 ps of the core_clk registers' mean of 933.4 ps (FLW-0973 lines of
+that run). An earlier version did this in an ECO stage on the routed top
+(``top-eco-1``), whose detailed routing did not converge (review finding L3
+covers the move).
 
 Clock nets route on M4 and M5 inside the partition and on M4 to M7 at the
 top, at minimum width with double spacing, because double width is not a

@@ -85,7 +85,8 @@ lane-stamps:
 	  --stage grt flow/$(LANE)/report.tcl \
 	  --stage route \
 	  --stage final flow/$(LANE)/report.tcl \
-	  --stage generate_abstract flow/$(LANE)/abstract.tcl flow/sdc/$(LANE)_func.sdc
+	  --stage generate_abstract flow/$(LANE)/abstract.tcl flow/$(LANE)/view_merge.py \
+	    flow/sdc/$(LANE)_func.sdc
 
 $(LANE_STAMPS)/synth.sha256 $(LANE_STAMPS)/floorplan.sha256 $(LANE_STAMPS)/place.sha256 \
 $(LANE_STAMPS)/cts.sha256 $(LANE_STAMPS)/route.sha256 $(LANE_STAMPS)/final.sha256 \

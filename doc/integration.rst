@@ -50,8 +50,16 @@ Timing         ``LEVEL_slow.lib``,                 ``write_timing_model``, one s
                                                                                               left free, so the scan arcs stay. Clocks
                                                                                               are propagated with no source latency.
                                                                                               The partition's views also leave out
-                                                                                              ``set_load`` and take core_clk's slew at
-                                                                                              the partition pins of the top's tree.
+                                                                                              ``set_load`` and take the clocks' slews at
+                                                                                              the partition pins of the top's tree. At
+                                                                                              both levels the data inputs' hold values
+                                                                                              are taken at an ideal edge and their
+                                                                                              setup values at a bound of 100, 75 and
+                                                                                              60 ps (SS, TT, FF), which each data input
+                                                                                              carries as its ``max_transition``
+                                                                                              (``view_merge.py``). A scalar value has no
+                                                                                              slew axis, so whatever drives the pins
+                                                                                              must hold them to that bound.
                                                                                               The top's views rest on the partition's
                                                                                               view of the same corner and on the SRAM's
                                                                                               typical-only view, so they are estimates.
@@ -148,7 +156,9 @@ Each input is assumed driven by BUFx4_ASAP7_75t_R, and each output loaded
 with 5 fF, so the chip must buffer each port close to the block. The
 minimum delay of each budget is 0 ns, so the block's hold timing assumes
 that an input changes no earlier than its clock edge, and an output may
-change right after the edge.
+change right after the edge. The timing views' setup values hold for an
+input transition of up to 100 ps at SS (75 ps at TT, 60 ps at FF), which
+each data input of the view carries as its ``max_transition``.
 
 =================  ====================  ========  ==========  =============================================
 Ports              Clock                 Kind      Delay (ns)  Share left to the chip
@@ -169,7 +179,9 @@ check, except ``hresetn`` into the AHB address-phase registers, which keeps
 its hold check because the fabric releases it on an hclk edge.
 
 The partition's budgets follow from the top's and stand in its SDC, as
-listed below. They bind the top's use of the partition's views.
+listed below. They bind the top's use of the partition's views, and so
+does the bound on the input transition at each data pin of the partition
+(section 2).
 
 =========================  ==========  ========  ==========
 Ports                      Clock       Kind      Delay (ns)

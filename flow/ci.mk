@@ -14,10 +14,10 @@ ci-bench:
 	signoff run signoff/fdi_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/bench
 	signoff run signoff/$(LANE).toml --only lock,design,coverage -j 8 --out $(CI_OUT)/bench_lane
 
-# Reference model, the four-state reset simulation and the request hold of
-# the register slave
+# Reference model, the merge of the partition's timing views, the four-state
+# reset simulation and the request hold of the register slave
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_view_merge.py
 	python3 scripts/reset_sim.py
 	python3 scripts/request_hold.py
 

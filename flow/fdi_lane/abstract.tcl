@@ -53,7 +53,30 @@ set_input_transition $clock_slew [get_ports core_clk]
 # sign-off on the view read +10.6 ps.
 set rx_clock_slew [dict get {slow 40.0 typical 27.3 fast 21.1} $corner]
 set_input_transition $rx_clock_slew [get_ports rx_clk]
-write_timing_model -library_name fdi_lane_$corner -cell_name fdi_lane [file join $views fdi_lane_$corner.lib]
+
+# The data inputs' setup and hold values are scalars taken at the session's
+# input transition, and the delay cells at the inputs react strongly to it
+# (HB4xp67 at SS: 100 ps behind an ideal edge, 203 ps behind 316 ps). Flat
+# timing of release-1 read -11.5 ps of setup on scan_in[42] of u_lane0, whose
+# pin the top drove at 316 ps, where the view written at an ideal edge read
+# over +100 ps. The model is written twice: hold values with an ideal edge
+# (the earliest data), setup values at the bound (the latest), and
+# view_merge.py joins them and gives each data input the bound as its
+# max_transition, which the top's repair and the sign-off's slew check hold.
+# The bounds scale by corner as the top's clock slews do.
+set data_inputs [get_ports -filter "direction == input"]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port $data_inputs {get_full_name $port}] {^(core_clk|rx_clk)$}]
+set data_bound  [dict get {slow 100.0 typical 75.0 fast 60.0} $corner]
+set hold_model  [file join $views fdi_lane_${corner}_hold_model.lib]
+set setup_model [file join $views fdi_lane_${corner}_setup_model.lib]
+
+set_input_transition 0 [get_ports $data_inputs]
+write_timing_model -library_name fdi_lane_$corner -cell_name fdi_lane $hold_model
+set_input_transition $data_bound [get_ports $data_inputs]
+write_timing_model -library_name fdi_lane_$corner -cell_name fdi_lane $setup_model
+exec python3 [file join [file dirname [info script]] view_merge.py] $hold_model $setup_model \
+  $data_bound core_clk,rx_clk [file join $views fdi_lane_$corner.lib] >@ stdout
+file delete $hold_model $setup_model
 
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers [file join $views fdi_lane.lef]

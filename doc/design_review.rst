@@ -341,3 +341,22 @@ test or run that covers it.
        of commit 25c0deb).
      - ``signoff run`` slack and electrical on the final layout of
        ``release-1`` (``runs/record_release.rst``, section 8)
+   * - L12
+     - The timing views give each data input scalar setup and hold values,
+       taken at the input transition of the session that writes them, which
+       was an ideal edge. The partition's input delay cells react strongly
+       to the slew at the pin (HB4xp67 at SS: 100 ps behind an ideal edge,
+       203 ps behind 316 ps). On ``release-1`` the top drove 112 partition
+       pins over 100 ps at SS, up to 316 ps, and flat timing read setup
+       -11.5 ps on ``scan_in[42]`` into ``u_lane0`` where the top's
+       sign-off on the view read over +100 ps on the same path.
+     - high
+     - Each view is written twice in its corner's session: hold values with
+       an ideal edge at the data inputs (the earliest data), setup values
+       with the edge at a bound of 100, 75 and 60 ps at SS, TT and FF (the
+       latest), and ``flow/fdi_lane/view_merge.py`` joins them and gives
+       each data input the bound as its ``max_transition``. The top's repair
+       and the sign-off's slew check then hold the pins to the bound, within
+       which the view is pessimistic for both checks.
+     - ``scripts/flat_timing.py`` on ``release-1`` (the miss) and on
+       ``release-2`` (the rebuild with the bounded views, in progress)

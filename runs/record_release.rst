@@ -292,14 +292,102 @@ The top's figures of this run are given below. The timing excerpts of
 
 The top's row is now in ``runs/signoff.csv``.
 
-9 Not run in the second session
-===============================
+9 Third session: the release run, the views and the project checks
+===================================================================
 
-The top's release run (``signoff run signoff/fdi_top.toml --release``),
-which compares these figures with the record, the hand-off views of the
-final layout (the views of section 6 were built from the layout before the
-swaps, and their rebuild was stopped), and the project checks on the final
-netlists were not run: each was started and stopped, or not started, so
-that the session could land its results. They need about 1.5 hours on this
-build folder. Until they run, the release is not complete, and the
-project checks' figures in the README stay those of ``checks-7``.
+The second session left the top's release run, the hand-off views of the
+final layout and the project checks unrun. The third session ran them on the
+same build folder at commit ba85df6, whose changes after 93e9444 are in
+documents only (no stage hash changed, and ``make top-abstract views``
+rebuilt no stage). The three ran side by side from 02:16 UTC on 2026-12-22.
+
+.. code-block:: text
+
+   signoff run signoff/fdi_top.toml --release -j 8 --out build/signoff_release/fdi_top   (02:16 to 03:00)
+   PASS  slack        42 of 42 items passed, 444 s
+   PASS  electrical   13 of 13 items passed, 438 s
+   PASS  drc          3 of 3 items passed, 2656 s
+   PASS  mutants      2 of 2 items passed, 2689 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make top-abstract views`` (02:16 to 02:49) wrote the views of both levels
+and checked each stand-alone SDC against the original's slack (every
+``VIEWS CHECK`` line passed). The project checks ran as
+``make -k -j 2 check-flat-timing check-clock-tree check-gray-bus
+check-vt-share check-utilization-lane check-utilization-top check-reset-rtl
+check-reset-netlist check-latency check-scan-lane check-scan-top`` (run
+``checks-9``):
+
+.. csv-table:: Project checks of ``release-1`` (``checks-9``)
+   :header-rows: 1
+
+   Check, Limit, Result
+   flat timing func SS, 0 ps, "FAIL: setup -11.5 ps (TNS -11.5 ps, one endpoint), hold +10.0 ps"
+   flat timing func FF, 0 ps, "setup +200.8 ps, hold +1.4 ps"
+   flat timing shift SS and FF, 0 ps, "setup +121.0 and +383.0 ps, hold +10.0 and +1.4 ps"
+   core_clk flat insertion and skew, "600 ps, 100 ps", "586.3 ps and 89.6 ps (SS), 359.0 ps and 61.9 ps (FF)"
+   rx_clkN flat insertion and skew, "350 ps, 80 ps", "238.6 ps and 19.5 ps (SS), 140.2 ps and 13.4 ps (FF), worst of the four"
+   Gray-bus spread and delay, "150 ps, 700 ps", "write_gray 47.2 and 87.3 ps (SS), 24.5 and 44.3 ps (FF), each partition copy; AHB toggles 107.2 and 91.1 ps delay (SS)"
+   SLVT share, 25%, 0% at both levels
+   utilization, "58% and 46%, +/- 3 points", "FAIL: partition 61.12%, top 50.99%"
+   channels between partitions, 10 um, 5.94 um
+   four-state reset simulation, pass, "pass on the RTL and on the final netlists of both levels"
+   latency, 13 edges, "13 on the RTL and on the final netlists, 9 locks and 16 later markers"
+   scan shift, every chain, "pass: 16 partition chains (5,450 flops), 96 top chains (31,964 flops, longest 452)"
+
+The flat timing miss is one scan input path in functional mode, where the
+sign-off on the partition's view reads more than +100 ps (section 10).
+Utilization misses at both levels, as listed since ``top-route-5``.
+
+10 The flat setup miss and the bounded views
+============================================
+
+The failing path of ``checks-9`` (flat, func, SS):
+
+.. code-block:: text
+
+   Startpoint: scan_in[42] (input port clocked by core_clk)
+   Endpoint: u_lane0/u_order.lane_data[126]$_DFF_P_
+    400.0  938.8 v input external delay
+     26.1  964.9 v scan_in[42] (in)
+     44.8 1009.7 v wire5635/Y (BUFx16f_ASAP7_75t_R)
+     43.2 1052.9 v lane_feed_116192/Y (BUFx4_ASAP7_75t_L)
+    333.7 1386.5 v u_lane0/hold3795/Y (HB4xp67_ASAP7_75t_R)
+     50.0 1436.5 v u_lane0/scan_port_scan_in_10/Y (BUFx2_ASAP7_75t_R)
+      2.3 1438.9 v u_lane0/u_order.lane_data[126]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+          1427.4   data required time
+          -11.5   slack (VIOLATED)
+
+The sign-off's own session of the same layout, read again with
+``report_checks`` (probe ``probe-9``), gives the path through the view's
+setup value of 22.6 ps at the pin, with the pin driven at 316.2 ps of slew,
+and scan_in[47] on the same kind of path +124.3 ps against +2.7 ps flat.
+``write_timing_model`` gives each data input a scalar setup and hold value,
+taken at the session's input transition, an ideal edge. In the partition
+alone at SS, the delay cell at that pin takes 100.0 ps behind an ideal edge,
+133.7 ps behind 100 ps, 168.9 ps behind 200 ps and 202.9 ps behind 316 ps.
+The top drove 112 of the 1,184 partition data pins over 100 ps at SS, 19 of
+them over 300 ps: ``cfg_marker_period``, ``cfg_relock``, ``core_rst_n`` and
+``scan_mode`` of each partition and the scan inputs of ``u_lane0`` and
+``u_lane2``, all long nets from the north and south edges.
+
+Fix (commit 4c8bee4, review finding L12): each view is written twice in its
+corner's session, hold values with an ideal edge at the data inputs and
+setup values with the edge at a bound of 100, 75 and 60 ps at SS, TT and FF.
+``flow/fdi_lane/view_merge.py`` joins the two models and gives each data
+input the bound as its ``max_transition``; it refuses two models that differ
+anywhere else by more than 0.01 ps. The top's repair and the sign-off's slew
+check then hold each pin to the bound, within which the view is pessimistic
+for both checks. The hold values are those of ``release-1``'s views
+unchanged (the merged slow view's hold values equal the old view's). Read
+with the bounded slow view, ``release-1``'s top shows every pin over the
+bound as a slew violation, the largest 316 ps; its setup slack stays +15.0
+ps, since the old layout breaks the bound that the values assume. The same
+merge serves the top's own hand-off views, whose data inputs get the same
+bounds.
+
+Since the top's flow reads the partition's views from synthesis on, the top
+is rebuilt from synthesis (run ``release-2``, started at 03:14 on the same
+build folder with ``make signoff RELEASE=1``; the partition's layout is
+unchanged and only its views were written again).

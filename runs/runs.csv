@@ -56,3 +56,5 @@ release-1,fdi_lane,58ba29e,"second session on the kept build, with the partition
 release-1,fdi_top,58ba29e,"detailed route 0 violations after 7 passes (2 h 42 min); recording run stopped with slack (hold -0.6 ps at FF on one scan hop) and electrical (12 slew pins, worst 0.327 ns) open, 25 other checks passed",+19.8 (flow),0,-0.6 (FF),0,0 (router),-,50.2% (flow report)
 release-1-vt1,fdi_top,25c0deb,"threshold-voltage swaps chosen and applied after extraction in the final report: slack and electrical pass, LVS (9 shapes missing from the GDS) and routing (20,618 spacing violations) fail because OpenRCX reordered the wires before the database was written; stopped",-,-,-,-,fail,-,-
 release-1-vt2,fdi_top,93e9444,"swaps chosen in a session of their own (25: 24 LVT drivers, 1 RVT register), applied before the final database; recording run SIGNOFF PASS fdi_top (29), top row written to runs/signoff.csv",+15.0,0,+1.4 (FF),0,pass,"7,805.7",-
+release-1,fdi_top,ba85df6,"third session on the kept build: release run on the final layout of 93e9444 SIGNOFF PASS fdi_top (30, record 16 of 16); views built; project checks checks-9 pass except flat timing (func setup -11.5 ps at SS, one scan input path into u_lane0) and utilization",+15.0,0,+1.4 (FF),0,pass,"7,805.7",50.99%
+checks-9,both,ba85df6,"project checks on the final netlists of release-1: flat func setup -11.5 ps SS (fail), hold +10.0/+1.4 ps, shift pass; clock trees, Gray buses, latency, scan shift, reset, SLVT pass; utilization 61.12% and 50.99% (fail)",-11.5 (flat),-11.5 (flat),+1.4 (flat FF),-,-,-,"61.12%, 50.99%"

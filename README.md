@@ -16,29 +16,34 @@ SRAM columns A and B, and the top's cells by unit.
 
 ## Status
 
-Both levels pass the sign-off command on the layout of the release run
-`release-1`, but the release is not complete, so the design is not signed
-off as released. The run is `make signoff RELEASE=1` from a clean checkout
-of commit `d96ffb3`, with `build/` empty, and it was continued on the same
-build folder in a second session at commits `58ba29e` to `93e9444`, whose
-changes before the final stage alter no input of any build stage
-(`runs/record_release.rst`).
+The release run `release-1` is complete and both levels pass the sign-off
+command under the release bars on its layout, but the design is not signed
+off: the project's flat timing check finds one functional setup path 11.5 ps
+short at SS that the sign-off on the partition's view reads as met, and
+utilization misses its band at both levels. The run is `make signoff
+RELEASE=1` from a clean checkout of commit `d96ffb3`, with `build/` empty,
+continued on the same build folder in two more sessions at commits
+`58ba29e` to `ba85df6`, whose changes before the top's final stage alter no
+input of any build stage (`runs/record_release.rst`). The figures below
+come from the layout of commit `93e9444` (the top's final stage) and
+`58ba29e` (everything before it).
 
 - The partition `fdi_lane` passes under the release bars
-  (`SIGNOFF PASS fdi_lane`, 28 checks, record 16 of 16). Its rebuilt
-  layout is the netlist of `lane-route-5`.
-- The top `fdi_top` passes its recording run (`SIGNOFF PASS fdi_top`,
-  29 checks, run `release-1-vt2` on the final layout of commit `93e9444`),
-  and its row is in `runs/signoff.csv`. The layout is routed with no
-  router violation, and the final stage swaps 25 cells for their twins of
-  the other threshold voltage, which have the same footprint. Before those
-  swaps the same layout had 12 slew pins (worst 0.327 ns) and one scan hop
-  0.6 ps short of hold at FF.
-- Still to run on that layout: the top's release run under the release
-  bars, the hand-off views and the project checks (flat timing, clock
-  trees, Gray buses, latency, scan shift, reset simulation, SLVT share,
-  utilization). Their figures below stay those of `checks-7` on
-  `top-route-7`.
+  (`SIGNOFF PASS fdi_lane`, 28 checks, record 16 of 16).
+- The top `fdi_top` passes under the release bars
+  (`SIGNOFF PASS fdi_top`, 30 checks, record 16 of 16, run `release-1`
+  on the final layout). The final stage swaps 25 cells for their twins of
+  the other threshold voltage, which have the same footprint (review
+  finding L11).
+- The project checks on the final netlists (`checks-9`) pass, except flat
+  timing and utilization. The flat miss is on `scan_in[42]` into
+  `u_lane0`: the partition's view gives each data input a setup value taken
+  at an ideal edge, and the top drove that pin at 316 ps through a
+  partition delay cell whose delay doubles with such a slew (review finding
+  L12).
+- The views are now written with a slew bound at every data input
+  (commit `4c8bee4`), and the top is being rebuilt from synthesis on them
+  as `release-2`, which is not finished.
 - Utilization misses its band at both levels, listed after three attempts.
 
 The RTL of both levels is frozen at commit `1b7edb6`
@@ -48,7 +53,7 @@ them, and the records in `runs/` give the commands.
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 28 checks, record 16 of 16 | `release-1` (recorded: `lane-signoff-5`, same figures in `release-1`) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded; the release run is still to run | `release-1-vt2` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, record 16 of 16 | `release-1` (recorded: `release-1-vt2`) |
 | Setup at SS with OCV, partition | 0 ps | +109.3 ps (every mode and corner) | `lane-signoff-5`, `release-1` |
 | Hold at SS and FF, partition | 0 ps | +3.8 ps (worst of all) | `lane-signoff-5`, `release-1` |
 | Setup, top (every mode and corner) | 0 ps | +15.0 ps (estimate: SRAM view typical only) | `release-1-vt2` |
@@ -56,24 +61,24 @@ them, and the records in `runs/` give the commands.
 | Hold, top, shift | 0 ps | +10.0 ps (SS), +7.5 ps (TT), +1.4 ps (FF) | `release-1-vt2` |
 | Port skew, top | 50 ps func, 250 ps shift | 21.6 ps (core_clk, SS) and 21.7 ps (scan_clk, SS) | `release-1-vt2` |
 | Slew, top | 320 ps | 307.8 ps at SS, no pin over (12 pins over, worst 327 ps, before the swaps) | `release-1-vt2` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 562.6 ps and 88.1 ps (SS), 345.1 ps and 65.9 ps (FF) | `checks-7` |
-| rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.8 ps and 19.5 ps (SS), 140.2 ps and 13.4 ps (FF) | `checks-7` |
-| Gray-bus spread and delay | 150 ps, 700 ps | 47.3 ps and 87.3 ps (SS), 24.6 ps and 44.3 ps (FF) on every partition copy | `checks-7` |
-| Flat timing across the hierarchy | 0 ps | func: setup +16.9 ps, hold +15.8 ps (SS) and +7.0 ps (FF); shift: hold -23.7 ps (SS) into one partition's rx-clocked flops, +5.1 ps (FF) | `checks-7` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 586.3 ps and 89.6 ps (SS), 359.0 ps and 61.9 ps (FF) | `checks-9` |
+| rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.6 ps and 19.5 ps (SS), 140.2 ps and 13.4 ps (FF) | `checks-9` |
+| Gray-bus spread and delay | 150 ps, 700 ps | 47.2 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `checks-9` |
+| Flat timing across the hierarchy | 0 ps | func: setup -11.5 ps (SS, one endpoint; missed), hold +10.0 ps (SS) and +1.4 ps (FF); shift: setup +121.0 ps, hold +10.0 ps (SS) and +1.4 ps (FF) | `checks-9` |
 | Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists of `top-route-5` and `top-route-7`, over 9 locks and 16 later markers | `checks-5`, `checks-7` |
-| Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `top7-full` |
+| Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-1` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS), estimate (SRAM power from Liberty) | `lane-signoff-6`, `release-1-vt2` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `release-1`, `release-1-vt2` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12% (60.95% on `lane-route-4`), top 51.16% (50.90% on `top-route-5`; both missed) | `lane-route-5`, `top-route-7` |
-| Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `lane-signoff-6`, `top7-full` |
-| Channels between partitions | at most 10 um | 5.94 um | `top-route-7` |
-| SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `checks-7` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12% (60.95% on `lane-route-4`), top 50.99% (50.90% on `top-route-5`; both missed) | `checks-9` |
+| Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-1` |
+| Channels between partitions | at most 10 um | 5.94 um | `checks-9` |
+| SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `checks-9` |
 | Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 35,630 placed | `lane-signoff-5` |
-| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,898 placed | `top7-full` |
-| Power (workload, TT) | none | partition 19.4 mW; top 244.9 mW with the four partitions and the SRAMs (estimate; `top5-full` read 167.3 mW, 77.5 mW less, which is four times the partition's 19.4 mW) | `lane-signoff-6`, `top7-full` |
+| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,449 placed | `release-1` |
+| Power (workload, TT) | none | partition 19.4 mW; top 245.0 mW with the four partitions and the SRAMs (estimate; `top5-full` read 167.3 mW, 77.5 mW less, which is four times the partition's 19.4 mW) | `release-1` |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-1`, `release-1-vt2` |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20 with the top's testbench (release bars), 29 of 30 and 20 of 20 with its own testbench as well; top 29 of 30 and 19 of 20 | `release-1`, `lane-bench-1`, `release-1-vt2` |
-| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, every reset register bit read on its flop (577 in the partition; 3,064 at the top with the four partitions, 11 removed by synthesis) | `scripts/reset_sim.py`, `checks-7` |
+| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, every reset register bit read on its flop (577 in the partition; 3,064 at the top with the four partitions, 11 removed by synthesis) | `scripts/reset_sim.py`, `checks-9` |
 | Scan shift simulation | every chain | 16 partition chains (5,450 flops); 96 top chains (31,964 flops, longest 452), on the final netlists of `top-route-5` and of `top-route-7` | `checks-5`, `checks-7` |
 
 Both levels synthesize to about twice their planned cell counts, so their
@@ -95,12 +100,15 @@ The routed partition (`lane-route-5`).
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The top's release run, the hand-off views of the final layout and the
-  project checks on the final netlists of `release-1` are still to run
-  (about 1.5 hours on the kept build folder). Flat timing last read shift
-  hold -23.7 ps at SS on `top-route-7` (`checks-7`), on the cause that the
-  partition views with the top's rx_clk slew now cover; it has not been
-  measured on `release-1`.
+- Flat timing on `release-1` (`checks-9`) misses setup by 11.5 ps at SS on
+  one functional path, `scan_in[42]` into `u_lane0`, which the top's
+  sign-off on the partition's view reads at over +100 ps. The view's setup
+  values were taken at an ideal edge, and the top drove 112 partition pins
+  over 100 ps at SS, up to 316 ps (review finding L12,
+  `runs/record_release.rst`, section 10). The views now carry a slew bound
+  at each data input (commit `4c8bee4`), and the rebuild of the top on
+  them (`release-2`) is not finished. Earlier flat misses had other causes
+  (shift hold -23.7 ps on `top-route-7`, closed on `release-1`).
 - The top's final stage repairs its last slew and hold misses by
   threshold-voltage swaps of the same footprint (review finding L11). A
   first version that extracted and wrote the database in one session broke
@@ -117,7 +125,7 @@ Each miss stands in `signoff/pending` with its figure.
 - Utilization at both levels after three attempts each (hold margin, chains
   stitched by clock leaf, delay cells for hold), and a fourth at the
   partition (area recovery, 0.14%): the partition 61.12% against at most
-  61%, the top 51.16% against at most 49%. At the top, about 3,150 hold cells
+  61%, the top 50.99% against at most 49% (`checks-9`). At the top, about 3,150 hold cells
   delay the rx_data inputs, whose budget counts from the rx clock's edge at
   the port while the partitions' registers take the clock about 117 ps later
   at FF (`runs/record_closure_hold.rst`), and the repairs after global route
@@ -149,7 +157,8 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,coverage` on the partition, the model's tests, the
-four-state reset simulation of the RTL, the request-hold bench of the
+merge test of the timing views, the four-state reset simulation of the
+RTL, the request-hold bench of the
 register slave, the partition's flow through global placement with its CI
 checks and floorplan
 rules, and `signoff run --early` on the placed partition and on the top's

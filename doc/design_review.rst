@@ -359,4 +359,21 @@ test or run that covers it.
        and the sign-off's slew check then hold the pins to the bound, within
        which the view is pessimistic for both checks.
      - ``scripts/flat_timing.py`` on ``release-1`` (the miss) and on
-       ``release-2`` (the rebuild with the bounded views, in progress)
+       ``release-2`` (the rebuild with the bounded views, routed; its
+       sign-off and flat timing are still to run)
+   * - L13
+     - With the bounded views, the routed top of ``release-2`` read setup
+       -22.5 ps at SS into ``u_lane0/scan_in[9]``, a net from the south edge
+       through four RVT repeaters, and hold -3.4 ps at FF, where the final
+       stage's swaps repaired only slew and the launching register of a
+       hold path.
+     - medium
+     - The final stage also swaps the RVT cells of each setup path under
+       10 ps to LVT from its start, and the launching register and then the
+       later cells of each hold path under 1 ps to RVT, each kept only if
+       the other check through the cell stays in hand. On a copy of the
+       routed layout: setup +14.5 ps, hold -1.3 ps left on an SRAM write
+       pin behind an RVT delay cell, which has no slower twin.
+     - ``flow/fdi_top/vt_swap.tcl`` on a copy of ``release-2``'s routed
+       database (``runs/record_release.rst``, section 11); the final stage
+       and sign-off of ``release-2`` are still to run

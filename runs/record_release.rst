@@ -391,3 +391,61 @@ Since the top's flow reads the partition's views from synthesis on, the top
 is rebuilt from synthesis (run ``release-2``, started at 03:14 on the same
 build folder with ``make signoff RELEASE=1``; the partition's layout is
 unchanged and only its views were written again).
+
+11 Release-2: the top rebuilt on the bounded views
+==================================================
+
+``make signoff RELEASE=1`` at commit 4c8bee4 on the same build folder, from
+03:14 UTC on 2026-12-22. The partition's stages were unchanged and only its
+views were written again; its recording run gave SIGNOFF PASS fdi_lane (27
+checks) with the same figures (03:14 to 03:39). The top was rebuilt from
+synthesis:
+
+.. code-block:: text
+
+   [INFO FLW-0981] After the second repair: 1 slew, 0 capacitance violations; setup 17.1 ps, hold -0.1 ps.
+   [INFO FLW-0983] Shift hold after repair 4.1 ps; 1 slew violations.
+   [INFO FLW-0985] 12 nets to partition inputs over 100 um away now start with a BUFx4.
+   global route: 0 overflow, 23.25% of the resources, 629,801 um, 49,457 cells
+   detailed route: 21,302 / 2,499 / 1,946 / 35 / 0 violations, 2 h 11 min on 12 threads
+   [INFO FLW-0990] Before the swaps: 4 slew violations; setup -22.5 ps, hold -3.4 ps.
+   [INFO FLW-0998] After 12 swaps: 4 pins over the design's 320 ps slew limit; setup -22.5 ps, hold -1.3 ps.
+
+The recording run on that final layout was stopped when the session
+landed, after these lines:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 459 s
+           fail slew/func/SS: 2 pins over; worst input2161/A 0.3497 ns (at most 0.32), input2160/A 0.3296 ns (at most 0.32)
+   FAIL  slack        39 of 42 items passed, 464 s
+           fail setup/func/SS: -0.020381 ns (at least 0), scan_in[41] to u_lane0/scan_in[9]; 2 of 22804 endpoints miss, by 0.03018 ns in all
+           fail hold/func/FF: -0.001315 ns (at least 0), u_lane2/lane_data[253] to u_deskew.g_lane[2].g_bank[3].u_sram.u_macro/wdata_in[61]; 1 of 22792 endpoints miss, by 0.001315 ns in all
+   PASS  lvs, mutants, coverage, bench, crossings, equiv, rtl (and the other checks that had ended)
+
+The setup miss is the scan input net of section 10 in a new form: the pin
+now takes 30 ps of slew, within the bound, but the net runs from the south
+edge through four RVT repeaters, and the view's setup value at the bound
+costs 8.4 ps more than at the pin's real slew. The swaps of the final stage
+repaired only slew and the launching register of a hold path. The commit
+that follows 4c8bee4 and daa1c1f extends them (review finding L13): the RVT cells of each setup
+path under 10 ps go to LVT from the path's start, and the launching register
+and then the later cells of each hold path under 1 ps go to RVT, each kept
+only if the other check through the cell stays in hand. On a copy of the
+routed database (probe ``probe-9``):
+
+.. code-block:: text
+
+   [INFO FLW-1001] Setup cell wire5732: BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L (u_lane0/scan_in[9] -22.5 to -13.1 ps, hold through it 193.2 ps).
+   [INFO FLW-1001] Setup cell lane_feed_1116471: BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_L (u_lane0/scan_in[9] -22.5 to 23.0 ps, hold through it 180.4 ps).
+   [INFO FLW-0997] Hold cell _54431_: OA211x2_ASAP7_75t_L to OA211x2_ASAP7_75t_R (u_error_counters.degraded[6]$_SDFF_PP0_/D 0.3 to 3.7 ps, setup 233.2 ps through it).
+   [INFO FLW-0998] After 20 swaps: 4 pins over the design's 320 ps slew limit; setup 14.5 ps, hold -1.3 ps.
+
+Still open on this layout: hold -1.3 ps at FF (an estimate: the SRAM's view
+is typical only) from ``u_lane2/lane_data[253]`` through an RVT delay cell,
+which has no slower twin, to an SRAM write pin; and the two input port
+buffers over the slew limit, which the port's assumed driver feeds and no
+swap reaches. The final stage, the sign-off, the views and the project
+checks of ``release-2`` are still to run; the routed database
+(``5_route.odb``) is kept in the build folder, and the next run of
+``make signoff RELEASE=1`` starts from the final stage.

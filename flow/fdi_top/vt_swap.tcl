@@ -15,9 +15,12 @@
 #   - drives each net with a pin within SLEW_MARGIN of its slew limit from
 #     the LVT twin of its RVT driver, where the hold slack through that
 #     driver stays above HOLD_FLOOR;
-#   - launches each hold path with less than HOLD_FLOOR of slack from the
-#     RVT twin of its LVT register, where the setup slack through that
-#     register stays above SETUP_FLOOR.
+#   - for each setup path under SETUP_FLOOR, swaps the RVT cells of the
+#     path to LVT from its start, where hold through each stays above
+#     HOLD_FLOOR, until the endpoint reaches the floor;
+#   - for each hold path under HOLD_FLOOR, swaps its launching register and
+#     then the cells after it from LVT to RVT, where setup through each
+#     stays above SETUP_FLOOR, until the endpoint reaches the floor.
 # A swap that breaks its condition is undone. The swaps that stand are
 # written to VT_SWAP_LIST, which final_swap_apply.tcl applies in the final
 # report before the stock step writes the final database. This session does
@@ -33,6 +36,15 @@
 # that layout this step swapped 24 drivers to LVT and one register to RVT,
 # and the final report then read no slew violation and hold +1.4 ps at FF
 # (runs/record_release.rst).
+#
+# On release-2, routed with the partition views that carry a slew bound at
+# their data inputs, the top ended with setup -22.5 ps at SS on a scan input
+# of u_lane0 (a long net from the south edge through four RVT repeaters) and
+# hold -3.4 ps at FF. On a copy of that layout (probe-9) this step swapped 11
+# slew drivers, 7 repeaters of the two worst scan input nets to LVT and two
+# cells of one hold path to RVT: setup +14.5 ps, hold -1.3 ps, the latter on
+# a write pin of an SRAM behind a partition output and an RVT delay cell,
+# which has no slower twin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(VT_SWAP_INPUT)
@@ -49,7 +61,7 @@ namespace eval vt_swap {
   variable slew_margin 0.03
   variable hold_floor  1.0
   variable setup_floor 10.0
-  variable max_swaps   40
+  variable max_swaps   100
 }
 
 # Sorted pin shapes of a master's terminal
@@ -198,44 +210,139 @@ foreach inst [lsort -unique $vt_swap::drivers] {
 }
 
 # -----------------------------------------------------------------------------
-# Hold: RVT launching registers
+# Cells on the paths of the worst endpoints
 # -----------------------------------------------------------------------------
 
-# The starts are listed first, since a swap makes the path objects stale
-set vt_swap::starts [dict create]
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-                -slack_max $vt_swap::hold_floor] {
-  set start [get_property $path startpoint]
-  if {[get_property $start is_port]} {
-    continue
+# The instances whose outputs lie on a path, from its start to its end,
+# without the ports, the partitions and the SRAMs (which have no twin)
+proc vt_swap::path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
   }
-  set inst [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
-  set slack [get_property $path slack]
-  if {![dict exists $vt_swap::starts $inst] || $slack < [dict get $vt_swap::starts $inst]} {
-    dict set vt_swap::starts $inst $slack
+  return $cells
+}
+
+# The worst endpoints below a slack, each with the cells of its worst path.
+# The cells are listed before any swap, since a swap makes the paths stale.
+proc vt_swap::worst_paths {min_max floor} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $min_max -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $floor] {
+    lappend found [list [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack] [vt_swap::path_cells $path]]
+  }
+  return $found
+}
+
+# Worst slack at an endpoint pin, in ps
+proc vt_swap::endpoint_slack {pin_name min_max} {
+  set paths [find_timing_paths -path_delay $min_max -to [get_pins $pin_name] -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# -----------------------------------------------------------------------------
+# Setup: LVT cells on the worst paths
+# -----------------------------------------------------------------------------
+
+# Each endpoint under SETUP_FLOOR has the cells of its worst path swapped to
+# LVT one by one from the start, each kept only if hold through it stays
+# above HOLD_FLOOR, until the endpoint reaches the floor. Rounds repeat
+# while swaps are made, since the next path of an endpoint then shows.
+for {set round 0} {$round < 4} {incr round} {
+  set made 0
+  foreach end [vt_swap::worst_paths max $vt_swap::setup_floor] {
+    lassign $end endpoint before cells
+    if {[vt_swap::endpoint_slack $endpoint max] >= $vt_swap::setup_floor} {
+      continue
+    }
+    foreach inst $cells {
+      set db_inst [$vt_swap::block findInst $inst]
+      set old [[$db_inst getMaster] getName]
+      set new [vt_swap::twin [$db_inst getMaster] L]
+      if {$new eq "" || $vt_swap::done >= $vt_swap::max_swaps} {
+        continue
+      }
+      vt_swap::swap $inst $new
+      set hold [vt_swap::slack_through $inst min]
+      if {$hold < $vt_swap::hold_floor} {
+        vt_swap::swap $inst $old
+        utl::info FLW 1000 "Setup cell $inst: LVT would leave hold [format %.1f $hold] ps through it; undone."
+        continue
+      }
+      incr vt_swap::done
+      incr made
+      lappend vt_swap::list [list $inst $old $new]
+      set after [vt_swap::endpoint_slack $endpoint max]
+      utl::info FLW 1001 "Setup cell $inst: $old to $new ($endpoint [format %.1f $before] to\
+        [format %.1f $after] ps, hold through it [format %.1f $hold] ps)."
+      if {$after >= $vt_swap::setup_floor} {
+        break
+      }
+    }
+  }
+  if {!$made} {
+    break
   }
 }
 
-dict for {inst before} $vt_swap::starts {
-  set db_inst [$vt_swap::block findInst $inst]
-  set old [[$db_inst getMaster] getName]
-  set new [vt_swap::twin [$db_inst getMaster] R]
-  if {$new eq "" || $vt_swap::done >= $vt_swap::max_swaps} {
-    utl::info FLW 995 "Hold start $inst ($old) has no RVT twin of the same footprint, or the swap budget is spent; left as it is."
-    continue
+# -----------------------------------------------------------------------------
+# Hold: RVT cells on the worst paths
+# -----------------------------------------------------------------------------
+
+# Each hold path under HOLD_FLOOR has its launching register and then the
+# cells after it swapped to RVT, each kept only if setup through it stays
+# above SETUP_FLOOR and the endpoint's hold improves, until the endpoint
+# reaches the floor. A partition that launches the path has no twin, so
+# the cells after it serve.
+for {set round 0} {$round < 4} {incr round} {
+  set made 0
+  foreach end [vt_swap::worst_paths min $vt_swap::hold_floor] {
+    lassign $end endpoint before cells
+    foreach inst $cells {
+      set now [vt_swap::endpoint_slack $endpoint min]
+      if {$now >= $vt_swap::hold_floor} {
+        break
+      }
+      set db_inst [$vt_swap::block findInst $inst]
+      set old [[$db_inst getMaster] getName]
+      set new [vt_swap::twin [$db_inst getMaster] R]
+      if {$new eq "" || $vt_swap::done >= $vt_swap::max_swaps} {
+        continue
+      }
+      vt_swap::swap $inst $new
+      set setup [vt_swap::slack_through $inst max]
+      set hold [vt_swap::endpoint_slack $endpoint min]
+      if {$setup < $vt_swap::setup_floor || $hold <= $now} {
+        vt_swap::swap $inst $old
+        utl::info FLW 996 "Hold cell $inst: RVT would leave setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; undone."
+        continue
+      }
+      incr vt_swap::done
+      incr made
+      lappend vt_swap::list [list $inst $old $new]
+      utl::info FLW 997 "Hold cell $inst: $old to $new ($endpoint [format %.1f $now] to [format %.1f $hold] ps,\
+        setup [format %.1f $setup] ps through it)."
+    }
   }
-  vt_swap::swap $inst $new
-  set setup [vt_swap::slack_through $inst max]
-  set hold [vt_swap::slack_through $inst min]
-  if {$setup < $vt_swap::setup_floor || $hold <= $before} {
-    vt_swap::swap $inst $old
-    utl::info FLW 996 "Hold start $inst: RVT would leave setup [format %.1f $setup] ps, hold [format %.1f $hold] ps; undone."
-  } else {
-    incr vt_swap::done
-    lappend vt_swap::list [list $inst $old $new]
-    utl::info FLW 997 "Hold start $inst: $old to $new (hold [format %.1f $before] to [format %.1f $hold] ps, setup [format %.1f $setup] ps through it)."
+  if {!$made} {
+    break
   }
 }
+
+# What is left, for the log
+report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1
+report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 1
 
 # With the design's limit set, pins that carry no library limit (those of
 # the SRAMs and the partitions) are counted as well

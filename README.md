@@ -42,8 +42,15 @@ come from the layout of commit `93e9444` (the top's final stage) and
   partition delay cell whose delay doubles with such a slew (review finding
   L12).
 - The views are now written with a slew bound at every data input
-  (commit `4c8bee4`), and the top is being rebuilt from synthesis on them
-  as `release-2`, which is not finished.
+  (commit `4c8bee4`), and the top was rebuilt from synthesis on them as
+  `release-2`: routed with no router violation, but its recording run,
+  stopped when the session ended, failed slack (setup -20.4 ps on a long
+  scan input net into `u_lane0`, hold -1.3 ps at an SRAM write pin) and
+  electrical (two input port buffers at 0.350 and 0.330 ns). The final
+  stage's threshold-voltage swaps now also cover setup and hold paths
+  (review finding L13); on a copy of the routed layout they left setup
+  +14.5 ps and hold -1.3 ps. The final stage and sign-off of `release-2`
+  are still to run (`runs/record_release.rst`, section 11).
 - Utilization misses its band at both levels, listed after three attempts.
 
 The RTL of both levels is frozen at commit `1b7edb6`

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] sram_crossing.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 utl::info FLW 980 "After the stock repair: [sta::max_slew_violation_count] slew,\
   [sta::max_capacitance_violation_count] capacitance violations;\
@@ -16,6 +17,7 @@ global_route -start_incremental
 sram_crossing_buffers
 partition_output_buffers
 partition_input_buffers
+port_buffers_to_pins 10
 detailed_placement
 
 # The long nets from the partitions' scan outputs to the top's south edge
@@ -43,6 +45,29 @@ estimate_parasitics -global_routing
 utl::info FLW 981 "After the second repair: [sta::max_slew_violation_count] slew,\
   [sta::max_capacitance_violation_count] capacitance violations;\
   setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps."
+
+# On release-2 this step ended at hold -0.1 ps with the 8 ps margin asked,
+# and the routed layout read -3.4 ps at FF ahead of the final swaps and
+# -1.3 ps after them, at an SRAM write pin behind an RVT delay cell that has
+# no slower twin. Between the hold repair, which aims at the margin on
+# incremental estimates, and the line above, the slew repair and the global
+# route of the new cells took the margin back; which of them did was not
+# read on release-2. While the fresh global route reads hold under half the
+# margin, hold and slew are repaired again, in at most two more rounds, each
+# ending with a fresh global route.
+set margin $::env(HOLD_SLACK_MARGIN)
+for {set round 1} {$round <= 2 && [sta::worst_slack -min] < 0.5 * $margin} {incr round} {
+  set before [sta::worst_slack -min]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 1
+  repair_design -slew_margin 25
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 1014 [format "Hold round %d: %.1f to %.1f ps; %d slew violations; setup %.1f ps." \
+    $round $before [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::worst_slack -max]]
+}
+report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew capacitance}
 check_placement -verbose
 
 top_report 5_1_grt_top

@@ -28,6 +28,7 @@ top-stamps:
 	    flow/$(TOP)/cts_shift.tcl flow/$(TOP)/sram_feed.tcl flow/common/scan_stitch.tcl \
 	    flow/$(TOP)/scan_stitch.tcl \
 	  --stage grt flow/$(TOP)/report.tcl flow/$(TOP)/grt_shift.tcl flow/$(TOP)/sram_crossing.tcl \
+	    flow/$(TOP)/port_buffers.tcl \
 	  --stage route \
 	  --stage final flow/$(TOP)/report.tcl flow/common/final_report.tcl flow/$(TOP)/vt_swap.tcl
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \

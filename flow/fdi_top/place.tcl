@@ -16,6 +16,16 @@ set report $::env(REPORTS_DIR)/3_place_timing.rpt
 # ideal clocks the pins get it as negative latency, so repair sees the timing
 # of the balanced tree.
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Global placement pulls each port buffer towards its loads: on the placed
+# top of release-2, 322 of 2,271 port buffers stood more than 10 um from
+# their pins and 48 more than 50 um, up to 177 um (scan_in[58], whose input
+# buffer then read 0.350 ns at its A pin at sign-off). They go back to their
+# pins ahead of the setup repair, which then sees the wire on the buffer's
+# far side and can repair it.
+port_buffers_to_pins 10
+detailed_placement
 foreach pin {core_clk rx_clk} {
   set_clock_latency [expr {-[view_insertion slow $pin mid] * 1e12}] [get_pins u_lane*/$pin]
 }

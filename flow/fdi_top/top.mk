@@ -23,7 +23,7 @@ top-stamps:
 	$(TOP_ORFS) vars PRESERVE_PATHS=1 RESULTS_DEF= RESULTS_GDS= RESULTS_OAS= >/dev/null
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS) \
 	  --stage synth --stage floorplan flow/$(TOP)/scan_swap.tcl \
-	  --stage place flow/common/scan_stitch.tcl \
+	  --stage place flow/common/scan_stitch.tcl flow/$(TOP)/port_buffers.tcl \
 	  --stage cts flow/$(TOP)/report.tcl flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc \
 	    flow/$(TOP)/cts_shift.tcl flow/$(TOP)/sram_feed.tcl flow/common/scan_stitch.tcl \
 	    flow/$(TOP)/scan_stitch.tcl \
@@ -33,7 +33,7 @@ top-stamps:
 	  --stage final flow/$(TOP)/report.tcl flow/common/final_report.tcl flow/$(TOP)/vt_swap.tcl
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \
 	  --stage synth --stage floorplan flow/$(TOP)/scan_swap.tcl \
-	  --stage place flow/common/scan_stitch.tcl \
+	  --stage place flow/common/scan_stitch.tcl flow/$(TOP)/port_buffers.tcl \
 	  --stage grt flow/$(TOP)/global_route.tcl
 
 $(TOP_STAMPS)/synth.sha256 $(TOP_STAMPS)/floorplan.sha256 $(TOP_STAMPS)/place.sha256 \

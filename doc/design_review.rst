@@ -375,5 +375,25 @@ test or run that covers it.
        routed layout: setup +14.5 ps, hold -1.3 ps left on an SRAM write
        pin behind an RVT delay cell, which has no slower twin.
      - ``flow/fdi_top/vt_swap.tcl`` on a copy of ``release-2``'s routed
-       database (``runs/record_release.rst``, section 11); the final stage
-       and sign-off of ``release-2`` are still to run
+       database (``runs/record_release.rst``, section 11); ``release-2``
+       was not finished (its build folder was lost), and the swaps are
+       still to run on a routed top (``release-3``)
+   * - L14
+     - The recording run of ``release-2`` read two input port buffers over
+       the slew limit at SS (``input2161/A`` 0.350 ns, ``input2160/A``
+       0.330 ns, ports ``scan_in[58]`` and ``scan_in[57]``), and hold
+       -1.3 ps at FF at an SRAM write pin after the final swaps. On the
+       placed top, 322 of 2,271 port buffers stood more than 10 um from
+       their pins, the two above 177 um away: global placement pulls each
+       buffer towards its loads, and the port's own wire, driven by the
+       SDC's cell, had no repair. Global route's step ended at hold -0.1 ps
+       with an 8 ps margin asked.
+     - medium
+     - Port buffers more than 10 um from their pins go back to them at
+       placement, ahead of the setup repair, and again at global route.
+       After the hold and slew repairs of global route, both are repaired
+       again on a fresh global route while hold reads under half its
+       margin (at most two rounds).
+     - Placement of ``release-3`` (commit ``073499b``): 322 buffers moved,
+       none left beyond 20 um; the routed top and its sign-off are still
+       to run (``runs/record_release.rst``, section 12)

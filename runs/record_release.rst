@@ -449,3 +449,44 @@ swap reaches. The final stage, the sign-off, the views and the project
 checks of ``release-2`` are still to run; the routed database
 (``5_route.odb``) is kept in the build folder, and the next run of
 ``make signoff RELEASE=1`` starts from the final stage.
+
+12 Release-3: a new build folder
+================================
+
+On 2026-12-22 from 14:14 UTC the build folder of ``release-2`` was gone
+(the machine had been replaced), so the release started again from an
+empty folder, at commit ``5220120`` in a fresh clone. The partition's
+stages repeated at their pinned thread counts (14:14 to 15:33, detailed
+route on eight threads from 14:25), and its sign-off on the rebuilt
+layout gave the same figures as before:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_lane.toml -j 8 --out build/signoff_probe/fdi_lane   (15:46 to 16:12)
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... setup_slack_ns=0.1093 hold_slack_ns=0.003835 timed_endpoints=22545 ...
+   SIGNOFF PASS fdi_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's placement (same stage inputs as ``release-2``, so the same cell
+names) showed why two input port buffers of ``release-2`` failed the slew
+limit: global placement had pulled 322 of the 2,271 port buffers more than
+10 um from their pins and 48 more than 50 um, the farthest ``input2161``
+of ``scan_in[58]`` at 177.4 um and ``input2160`` of ``scan_in[57]`` at
+176.7 um, with the port's wire between pin and buffer driven by the SDC's
+BUFx4 alone. Commit ``6906064`` moves such buffers back at global route and
+repeats the hold and slew repair there while hold reads under half its
+margin (``release-2`` ended that step at -0.1 ps of an 8 ps margin).
+Commit ``073499b`` also moves them at placement, ahead of the setup
+repair (review finding L14). Its placement (15:57 to 16:12):
+
+.. code-block:: text
+
+   [INFO FLW-1013] 322 port buffers moved back to their pins; the farthest was 177.2 um away.
+   Top cells (taps included)   47309
+   Utilization                 46.6 %
+   core_clk  worst setup slack    -23.3 ps      (ideal clocks, before the tree's repair)
+
+After legalization, no port buffer stood more than 20 um from its pin.
+The top's clock-tree stage was started at 16:37 and stopped when the
+session landed. The top's tree, routes, final stage, sign-off, views and
+project checks of ``release-3`` are still to run: about six hours.

@@ -59,3 +59,5 @@ release-1-vt2,fdi_top,93e9444,"swaps chosen in a session of their own (25: 24 LV
 release-1,fdi_top,ba85df6,"third session on the kept build: release run on the final layout of 93e9444 SIGNOFF PASS fdi_top (30, record 16 of 16); views built; project checks checks-9 pass except flat timing (func setup -11.5 ps at SS, one scan input path into u_lane0) and utilization",+15.0,0,+1.4 (FF),0,pass,"7,805.7",50.99%
 checks-9,both,ba85df6,"project checks on the final netlists of release-1: flat func setup -11.5 ps SS (fail), hold +10.0/+1.4 ps, shift pass; clock trees, Gray buses, latency, scan shift, reset, SLVT pass; utilization 61.12% and 50.99% (fail)",-11.5 (flat),-11.5 (flat),+1.4 (flat FF),-,-,-,"61.12%, 50.99%"
 release-2,fdi_top,4c8bee4,"make signoff RELEASE=1 on the kept build with the bounded partition views: top rebuilt from synthesis, detailed route 0 violations (2 h 11 min); recording run stopped at landing with slack (setup -20.4 ps SS at u_lane0/scan_in[9], hold -1.3 ps FF at an SRAM write pin) and electrical (2 input port buffers, worst 0.350 ns) failing",-20.4,-30.2,-1.3 (FF),0,0 (router),-,-
+release-3-lane,fdi_lane,5220120,"partition rebuilt from an empty build folder (new machine) and signed off without --record: SIGNOFF PASS fdi_lane (28), same figures as lane-signoff-5",+109.3,0,+3.8,0,pass,"5,080.1",-
+release-3-place,fdi_top,073499b,"top placement with the port buffers moved back to their pins (322 moved, none left beyond 20 um); setup at ideal clocks -23.3 ps, TNS -60.9 ps",-23.3,-60.9,-,-,-,-,46.6% (placement)

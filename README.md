@@ -49,8 +49,16 @@ come from the layout of commit `93e9444` (the top's final stage) and
   electrical (two input port buffers at 0.350 and 0.330 ns). The final
   stage's threshold-voltage swaps now also cover setup and hold paths
   (review finding L13); on a copy of the routed layout they left setup
-  +14.5 ps and hold -1.3 ps. The final stage and sign-off of `release-2`
-  are still to run (`runs/record_release.rst`, section 11).
+  +14.5 ps and hold -1.3 ps. The two port buffers stood 177 um from their
+  pins; port buffers now go back to their pins at placement and global
+  route, and hold is repaired again after global route's slew repair
+  (review finding L14, commit `073499b`).
+- `release-2`'s build folder was lost with a change of machine, so the
+  release restarted from an empty folder as `release-3` at commit
+  `073499b`: the partition again passes (`SIGNOFF PASS fdi_lane`, 28
+  checks, same figures) and the top is placed; its tree, routes, final
+  stage, sign-off, views and project checks are still to run, about six
+  hours (`runs/record_release.rst`, section 12).
 - Utilization misses its band at both levels, listed after three attempts.
 
 The RTL of both levels is frozen at commit `1b7edb6`

@@ -8,10 +8,11 @@
 # load is the SDC's. The placer and the legaliser are free to move the
 # buffer towards its loads, and the port's wire then grows with it. The
 # recording run of release-2 read input2161/A at 0.350 ns and input2160/A at
-# 0.330 ns at SS against the 0.32 ns limit, two input port buffers that the
-# flow had not repaired, since the port's own net has no cell of the top to
-# resize. Each port buffer more than reach um from its pin goes back to the
-# pin, and the legaliser puts it on the nearest free site.
+# 0.330 ns at SS against the 0.32 ns limit, the buffers of scan_in[58] and
+# scan_in[57], which the placed top held 177 um from their pins; the flow's
+# repairs had left those wires alone. Each port buffer more than reach um
+# from its pin goes back to the pin, and the legaliser puts it on the
+# nearest free site.
 proc port_buffers_to_pins {reach} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]

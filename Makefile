@@ -107,10 +107,11 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha256 | $(LANE_RESULTS)/3_place.odb
 	$(LANE_ORFS) do-4_1_cts do-4_cts
 
-# Detailed routing takes most of the run, so it gets eight threads, pinned
-# so that the result repeats
+# Detailed routing takes most of the run and nothing else runs beside it,
+# so it gets fourteen of the fifteen cores, pinned so that the result
+# repeats. At eight threads the whole release took longer than a session.
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route.sha256 | $(LANE_RESULTS)/4_cts.odb
-	$(LANE_ORFS) NUM_CORES=8 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ORFS) NUM_CORES=14 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/final.sha256 | $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

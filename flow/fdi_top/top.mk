@@ -70,10 +70,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
 	cp $(TOP_RESULTS)/5_1_grt_shift.odb $@
 
-# Detailed routing is most of the top's run, so it gets twelve threads,
-# pinned so that the result repeats
+# Detailed routing is most of the top's run, so it gets fourteen threads,
+# pinned so that the result repeats. The partition's sign-off runs end
+# before the top's detailed routing starts, so the cores are free.
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=14 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The swaps of threshold voltage are chosen in a session of their own on
 # the routed database (vt_swap.tcl) and applied in the final report

@@ -28,7 +28,7 @@ top-stamps:
 	    flow/$(TOP)/cts_shift.tcl flow/$(TOP)/sram_feed.tcl flow/common/scan_stitch.tcl \
 	    flow/$(TOP)/scan_stitch.tcl \
 	  --stage grt flow/$(TOP)/report.tcl flow/$(TOP)/grt_shift.tcl flow/$(TOP)/sram_crossing.tcl \
-	    flow/$(TOP)/port_buffers.tcl \
+	    flow/$(TOP)/port_buffers.tcl flow/$(TOP)/grt_fresh.tcl \
 	  --stage route \
 	  --stage final flow/$(TOP)/report.tcl flow/common/final_report.tcl flow/$(TOP)/vt_swap.tcl
 	python3 flow/common/stage_hash.py $(TOP_VARS) $(TOP_STAMPS)/congestion \
@@ -62,13 +62,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/4_2_cts_shift.odb $@
 
 # Global route and the functional repair, then a session in shift mode that
-# repairs shift hold on global-route parasitics. Global route stops here so
-# that its timing and congestion can be read before detailed routing starts.
+# repairs shift hold on global-route parasitics, then a session that reads
+# slew and shift hold on the fresh route that detailed routing follows and
+# repairs them there. Global route stops here so that its timing and
+# congestion can be read before detailed routing starts.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 	SHIFT_INPUT=$(CURDIR)/$@ SHIFT_OUTPUT=$(CURDIR)/$(TOP_RESULTS)/5_1_grt_shift.odb \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_shift
-	cp $(TOP_RESULTS)/5_1_grt_shift.odb $@
+	FRESH_INPUT=$(CURDIR)/$(TOP_RESULTS)/5_1_grt_shift.odb FRESH_OUTPUT=$(CURDIR)/$(TOP_RESULTS)/5_1_grt_fresh.odb \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/grt_fresh.tcl RUN_LOG_NAME_STEM=5_1_grt_fresh
+	cp $(TOP_RESULTS)/5_1_grt_fresh.odb $@
 
 # Detailed routing is most of the top's run, so it gets fourteen threads,
 # pinned so that the result repeats. The partition's sign-off runs end

@@ -169,9 +169,24 @@ if {[llength $vt_swap::pins] != $vt_swap::near} {
 }
 utl::info FLW 988 "$vt_swap::near pins within [expr {round($vt_swap::slew_margin * 100)}]% of the slew limit."
 
+# The report prints an instance name as the timer reads it, while the
+# database holds the brackets of a flat register name escaped
+# (u_deskew.read_data\[200\]$_DFF_P_ on release-4), so a name that is not
+# found as printed is looked up again with its instance part escaped.
+proc vt_swap::find_iterm {pin_name} {
+  set iterm [$vt_swap::block findITerm $pin_name]
+  set slash [string last / $pin_name]
+  if {$iterm ne "NULL" || $slash < 0} {
+    return $iterm
+  }
+  set inst_name [string map {\\\[ \[ \\\] \]} [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst_name [string map {\[ \\\[ \] \\\]} $inst_name]
+  return [$vt_swap::block findITerm "$inst_name/[string range $pin_name [expr {$slash + 1}] end]"]
+}
+
 set vt_swap::drivers {}
 foreach pin_name $vt_swap::pins {
-  set iterm [$vt_swap::block findITerm $pin_name]
+  set iterm [vt_swap::find_iterm $pin_name]
   if {$iterm eq "NULL"} {
     # A port of the top: its driver is the buffer at the port
     set bterm [$vt_swap::block findBTerm $pin_name]

@@ -397,3 +397,47 @@ test or run that covers it.
      - Placement of ``release-3`` (commit ``073499b``): 322 buffers moved,
        none left beyond 20 um; the routed top and its sign-off are still
        to run (``runs/record_release.rst``, section 12)
+   * - L15
+     - The routed top of ``release-4`` stopped in the final stage's swap
+       step: the pins near the slew limit are read from the timer's report,
+       which prints a flat register's name with its brackets unescaped
+       (``u_deskew.read_data[200]$_DFF_P_/QN``), and the database did not
+       find that name.
+     - low
+     - A name that is not found as printed is looked up again with the
+       brackets of its instance part escaped. A pin still not found stops
+       the step, as before.
+     - On the routed database of ``release-4``, the lookup found that pin
+       and ``u_lane1/scan_in[13]`` (``runs/record_release.rst``,
+       section 13)
+   * - L16
+     - The guides of detailed routing come from the fresh global route at
+       the end of the shift session, not from the routes on which slew and
+       hold were repaired. On ``release-4`` that fresh route read one slew
+       violation, ``u_lane1/scan_in[13]`` at 106 ps against the partition
+       view's 60 ps bound at FF (a 92 um net from a BUFx12), and shift hold
+       +0.4 ps where the incremental route had read +9.3 ps.
+     - medium
+     - A third session of global route routes the shift session's database
+       afresh with the same options and, where it finds a slew violation or
+       shift hold under half the margin, repairs slew with the SRAM input
+       nets held, then shift hold, and routes the changes incrementally, so
+       that the guides are those the repairs were judged on.
+     - Global route of ``release-4`` at commit ``ff25aff``: FLW-1015 read
+       1 slew violation and shift hold +0.4 ps, FLW-1016 0 violations and
+       +10.1 ps (``runs/record_release.rst``, section 13)
+   * - L17
+     - The top's recording run of ``release-4`` failed electrical on one
+       pin, ``_60355_/A`` at 0.333 ns against 0.32 ns at SS in both modes:
+       a BUFx3 (LVT) from placement at the top edge drives one inverter
+       207 um below it, the longest net of the die. Global route's estimate
+       read no violation there with its 25% margin, and the driver has no
+       faster twin of the same footprint for the final swaps. 24 nets of
+       the placed top span more than 150 um.
+     - medium
+     - The first slew repair after global route cuts wires at 150 um
+       (``-max_wire_length``), ahead of the hold repair.
+     - On a copy of ``release-4``'s global route, 62 cells, no slew
+       violation and setup 3.6 ps lower; the rebuilt global route read
+       setup +19.8 ps and hold +8.0 ps (``runs/record_release.rst``,
+       section 13)

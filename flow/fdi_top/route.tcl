@@ -35,7 +35,17 @@ repair_timing -setup -setup_margin 60 -verbose
 # slew once more after any new delay cells. On top-route-6, five pins that
 # the stock 15% margin left alone here ended 0.2 to 10 ps over the limit
 # once extracted, so slew is repaired here to 25% below it.
-repair_design -slew_margin 25 -verbose
+#
+# The global route's estimate misses slew on the longest wires. On
+# release-4 the net from place9561, a BUFx3 (LVT) at the top edge, to one
+# inverter 207 um below it (HPWL 207 um, the longest of the die) read no
+# violation here and 333 ps at SS once routed and extracted, and its driver
+# has no faster twin of the same footprint for the final swaps. Of the
+# placed top's nets, 24 span more than 150 um. Wires are therefore cut at
+# 150 um here, ahead of the hold repair, which then sees the new repeaters;
+# on a copy of release-4's global route this took 62 cells and cleared its
+# 22 slew violations, with setup 3.6 ps lower.
+repair_design -slew_margin 25 -max_wire_length 150 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
 repair_design -slew_margin 25 -verbose

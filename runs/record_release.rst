@@ -490,3 +490,182 @@ After legalization, no port buffer stood more than 20 um from its pin.
 The top's clock-tree stage was started at 16:37 and stopped when the
 session landed. The top's tree, routes, final stage, sign-off, views and
 project checks of ``release-3`` are still to run: about six hours.
+
+13 Release-4: a new machine, routers on fourteen threads
+========================================================
+
+On 2026-12-22 from 17:30 UTC the build folder of ``release-3`` was gone
+again (the machine had been replaced), so the release started from an
+empty folder as ``release-4``, ``make signoff RELEASE=1`` at commit
+``4a641de`` in a fresh clone. That commit gives detailed routing fourteen
+threads at both levels, pinned (eight at the partition and twelve at the
+top before), since at the earlier speed the release took longer than a
+session.
+
+The partition repeated exactly: its detailed route on fourteen threads
+gave the wire length already in ``runs/signoff.csv`` (185,213 um), and both
+of its runs gave the same figures as before (setup +109.3 ps, hold +3.8 ps;
+the recording run left ``runs/signoff.csv`` unchanged):
+
+.. code-block:: text
+
+   signoff run signoff/fdi_lane.toml -j 8 --record                 (18:00 to 18:27)
+   SIGNOFF PASS fdi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff run signoff/fdi_lane.toml --release -j 8 --out build/signoff_release/fdi_lane
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdi_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's stages, from the flow's logs:
+
+.. code-block:: text
+
+   [INFO FLW-1013] 322 port buffers moved back to their pins; the farthest was 177.2 um away.   (placement)
+   [INFO FLW-0980] After the stock repair: 0 slew, 0 capacitance violations; setup 13.1 ps, hold 8.0 ps.
+   [INFO FLW-1013] 46 port buffers moved back to their pins; the farthest was 15.1 um away.     (global route)
+   [INFO FLW-0981] After the second repair: 0 slew, 0 capacitance violations; setup 26.1 ps, hold 2.7 ps.
+   [INFO FLW-1014] Hold round 1: 2.7 to 8.0 ps; 0 slew violations; setup 26.1 ps.
+   [INFO FLW-0982] Shift hold before repair -17.5 ps; 22 slew violations.
+   [INFO FLW-0983] Shift hold after repair 9.3 ps; 22 slew violations.
+   global route: 0 overflow, 23.26% of the resources, 49,535 cells
+   detailed route: 15,320 / 1,970 / 1,603 / 48 / 18 / 16 / 16 / 0 violations, 53 min on 14 threads
+   [INFO FLW-0990] Before the swaps: 4 slew violations; setup 10.4 ps, hold -0.9 ps.
+   [ERROR FLW-0991] Slew pin u_deskew.read_data[200]$_DFF_P_/QN is neither an instance pin nor a port.
+
+.. csv-table:: Stages of ``release-4`` (wall time, UTC 2026-12-22)
+   :header-rows: 1
+
+   Level, Stage, From, To, Minutes
+   fdi_lane, synthesis to global route, 17:32, 17:42, 10
+   fdi_lane, detailed route (14 threads), 17:42, 17:56, 14
+   fdi_lane, final report, GDS and views of three corners, 17:56, 18:00, 4
+   fdi_top, synthesis and floorplan, 18:00, 18:02, 2
+   fdi_top, placement with scan stitching, 18:02, 18:09, 7
+   fdi_top, clock trees in both modes, 18:09, 18:32, 23
+   fdi_top, global route with repairs in both modes, 18:32, 18:56, 24
+   fdi_top, detailed route (14 threads), 18:56, 19:49, 53
+   fdi_top, threshold-voltage swaps (stopped), 19:49, 19:57, 8
+
+This machine runs the flow about twice as fast as the one of ``release-3``
+(the partition's placement to views took 28 minutes against 79).
+
+Two faults stopped the top at its final stage:
+
+- The swap step reads the pins near the slew limit from the text of the
+  timer's report, which prints a flat register's name with its brackets
+  unescaped, while the database holds them escaped
+  (``u_deskew.read_data\[200\]$_DFF_P_``). The step stopped, as it should
+  on a pin it cannot find, rather than skipping it. Commit ``ff25aff``
+  looks such a name up again with the instance part escaped; on the routed
+  database it found that pin and the partition pin ``u_lane1/scan_in[13]``.
+- The shift session of global route read 22 slew violations on its own
+  first route and on its last incremental one, and ends with a fresh route,
+  whose guides detailed routing follows. A session on that database
+  (``probe11``) read the fresh route with the shift constraints: one
+  violation, ``u_lane1/scan_in[13]`` at 106 ps against the partition
+  view's bound of 60 ps at FF (100 ps at SS), a 92 um net from a BUFx12
+  whose wire took the slew from 36 ps to 115 ps at SS, and shift hold
+  +0.4 ps where the incremental route had read +9.3 ps. Each fresh route
+  of a changed netlist lays many nets differently, so a repair judged on
+  one route does not hold on the next. Commit ``ff25aff`` adds a third
+  session to global route (``flow/fdi_top/grt_fresh.tcl``): it routes the
+  shift session's database afresh with the same options and, where that
+  route shows a slew violation or shift hold under half the 10 ps margin,
+  repairs slew with the nets at the SRAM input pins held as they are, then
+  shift hold, and routes the changes incrementally, so that the guides are
+  those that the repairs were judged on. On a copy of the database it read:
+
+.. code-block:: text
+
+   [INFO FLW-1015] Fresh route: 1 slew violations; shift hold 0.4 ps, setup 329.1 ps.
+   [INFO FLW-1016] After the repair on the fresh route: 0 slew violations; shift hold 10.1 ps, setup 329.1 ps.
+
+A repair of slew and hold after the shift session's last fresh route in
+that same session failed on its incremental start (EST-0104,
+inconsistent parasitics state), which is why the step is a session of its
+own.
+
+Both changes alter the top's global route and final stages only, so
+``make signoff RELEASE=1`` went on from 20:01 on the same build folder at
+commit ``ff25aff``: the top's global route, detailed route and final stage
+were made again, the partition's runs again beside them.
+
+The second pass (run ``release-4``, commit ``ff25aff``) repeated the
+functional and shift sessions of global route exactly, and the new session
+read and repaired the fresh route:
+
+.. code-block:: text
+
+   [INFO FLW-1015] Fresh route: 1 slew violations; shift hold 0.4 ps, setup 329.1 ps.
+   [INFO FLW-1016] After the repair on the fresh route: 0 slew violations; shift hold 10.1 ps, setup 329.1 ps.
+   detailed route: 0 violations after 7 passes, 54 min on 14 threads (20:22 to 21:16)
+   [INFO FLW-0990] Before the swaps: 2 slew violations; setup 10.8 ps, hold 7.1 ps.
+   [INFO FLW-0992] Slew driver place9561 (BUFx3_ASAP7_75t_L) has no LVT twin of the same footprint, or the swap budget is spent; left as it is.
+   [INFO FLW-0994] Slew driver place9597: BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L (hold through it 65.7 ps).
+   [INFO FLW-0998] After 1 swaps: 1 pins over the design's 320 ps slew limit; setup 10.8 ps, hold 7.1 ps.
+   final report: setup +10.8 ps and hold +21.2 ps at SS, setup +251.4 ps and hold +7.1 ps at FF;
+                 49,709 cells, utilization 50.3%
+
+The partition's two runs repeated beside it (both passed, same figures).
+The top's recording run:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_top.toml -j 8 --record                 (21:36 to 22:09)
+   FAIL  electrical   11 of 13 items passed, 269 s
+           fail slew/func/SS: 1 pins over; worst _60355_/A 0.3332 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst _60355_/A 0.3332 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 271 s
+   PASS  lvs, routing, drc, ir, clocks, constrained, exceptions, sdc, bench, coverage,
+         gatesim, rtl, mutants, power, macros, levels, goals and the rest
+   figures: ... setup_slack_ns=0.008912 hold_slack_ns=0.007121 cell_area_um2=7833.7 power_mw=245.12 ...
+   SIGNOFF FAIL fdi_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote the top's figures into the clone's ``runs/signoff.csv``;
+since the run failed, that row was not committed, and the committed row
+stays that of ``release-1``. The top's release run depends on a passing
+recording run and did not start. The project checks (``checks-10``) ran
+beside the trial below:
+
+.. code-block:: text
+
+   FLAT RESULT func slow setup_wns 7.5 setup_tns 0.0 hold_wns 21.2 hold_tns 0.0 unconstrained 0
+   FLAT RESULT func fast setup_wns 251.3 setup_tns 0.0 hold_wns 7.0 hold_tns 0.0 unconstrained 0
+   FLAT RESULT shift slow setup_wns 156.5 setup_tns 0.0 hold_wns 21.2 hold_tns 0.0 unconstrained 0
+   FLAT RESULT shift fast setup_wns 420.4 setup_tns 0.0 hold_wns 7.0 hold_tns 0.0 unconstrained 0
+   FLAT PASS
+   CLOCK RESULT core_clk slow sinks 24715 skew 83.4 insertion 578.4
+   CLOCK RESULT core_clk fast sinks 24715 skew 61.0 insertion 356.7
+   CLOCK RESULT rx_clk0 slow sinks 1810 skew 19.5 insertion 238.3   (rx_clk1 to 3 within 0.2 ps)
+   CLOCK RESULT rx_clk0 fast sinks 1810 skew 13.4 insertion 139.9
+   CLOCK PASS
+
+Flat timing, which missed on ``release-1`` by 11.5 ps (review finding L12),
+passes: the top built on the views with the slew bound at each data input
+no longer drives a partition pin beyond it.
+
+The one slew pin
+----------------
+
+A session on the final database (``probe11``) read the net: ``place9561``,
+a BUFx3 (LVT) placed at (134, 287) at the top edge, drives one pin,
+``_60355_/A`` of an INVx1 at (133, 81), 44.4 fF of wire, on the path from
+``u_ahb_regs.cfg_relock[3]`` to ``u_lane3/cfg_relock`` (setup +155.8 ps).
+Its half-perimeter, 207 um, is the longest of the die; 24 nets of the
+placed top span more than 150 um. Global route's estimate read no slew
+violation there with a 25% margin, and the final swaps have no faster twin
+of the same footprint for a BUFx3 (LVT). The fix is at global route's
+first slew repair, which now cuts wires at 150 um (commit ``1168ad0``,
+review finding L17). On a copy of ``release-4``'s global route it took 62
+cells and cleared its 22 slew violations.
+
+The trial ``release-4-wire`` made the top's global route of commit
+``1168ad0`` in a separate build folder from the clock-tree database of
+``release-4``:
+
+.. code-block:: text
+
+   [INFO FLW-0981] After the second repair: 0 slew, 0 capacitance violations; setup 19.8 ps, hold 2.7 ps.
+   [INFO FLW-1014] Hold round 1: 2.7 to 8.0 ps; 0 slew violations; setup 19.8 ps.
+   [INFO FLW-0983] Shift hold after repair 7.3 ps; 1 slew violations.
+   [INFO FLW-1015] Fresh route: 2 slew violations; shift hold 1.6 ps, setup 317.9 ps.
+   [INFO FLW-1016] After the repair on the fresh route: 0 slew violations; shift hold 9.9 ps, setup 317.9 ps.

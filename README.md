@@ -11,55 +11,45 @@ codewords A and B as 480-bit beats for the FEC decoder.
 
 ![Floorplan of the top](runs/fdi_top_small.png)
 
-The routed top (run `release-1`): the four partitions in the west column,
+The routed top (run `release-4`, commit `ff25aff`): the four partitions in the west column,
 SRAM columns A and B, and the top's cells by unit.
 
 ## Status
 
-The release run `release-1` is complete and both levels pass the sign-off
-command under the release bars on its layout, but the design is not signed
-off: the project's flat timing check finds one functional setup path 11.5 ps
-short at SS that the sign-off on the partition's view reads as met, and
-utilization misses its band at both levels. The run is `make signoff
-RELEASE=1` from a clean checkout of commit `d96ffb3`, with `build/` empty,
-continued on the same build folder in two more sessions at commits
-`58ba29e` to `ba85df6`, whose changes before the top's final stage alter no
-input of any build stage (`runs/record_release.rst`). The figures below
-come from the layout of commit `93e9444` (the top's final stage) and
-`58ba29e` (everything before it).
+The design is not signed off. The latest release run, `release-4`
+(`make signoff RELEASE=1` from a clean checkout of commit `4a641de` with
+`build/` empty, continued on the same build folder from the top's global
+route at commit `ff25aff`), ends with the partition passing under the
+release bars and the top failing one check on one pin
+(`runs/record_release.rst`, section 13):
 
 - The partition `fdi_lane` passes under the release bars
-  (`SIGNOFF PASS fdi_lane`, 28 checks, record 16 of 16).
-- The top `fdi_top` passes under the release bars
-  (`SIGNOFF PASS fdi_top`, 30 checks, record 16 of 16, run `release-1`
-  on the final layout). The final stage swaps 25 cells for their twins of
-  the other threshold voltage, which have the same footprint (review
-  finding L11).
-- The project checks on the final netlists (`checks-9`) pass, except flat
-  timing and utilization. The flat miss is on `scan_in[42]` into
-  `u_lane0`: the partition's view gives each data input a setup value taken
-  at an ideal edge, and the top drove that pin at 316 ps through a
-  partition delay cell whose delay doubles with such a slew (review finding
-  L12).
-- The views are now written with a slew bound at every data input
-  (commit `4c8bee4`), and the top was rebuilt from synthesis on them as
-  `release-2`: routed with no router violation, but its recording run,
-  stopped when the session ended, failed slack (setup -20.4 ps on a long
-  scan input net into `u_lane0`, hold -1.3 ps at an SRAM write pin) and
-  electrical (two input port buffers at 0.350 and 0.330 ns). The final
-  stage's threshold-voltage swaps now also cover setup and hold paths
-  (review finding L13); on a copy of the routed layout they left setup
-  +14.5 ps and hold -1.3 ps. The two port buffers stood 177 um from their
-  pins; port buffers now go back to their pins at placement and global
-  route, and hold is repaired again after global route's slew repair
-  (review finding L14, commit `073499b`).
-- `release-2`'s build folder was lost with a change of machine, so the
-  release restarted from an empty folder as `release-3` at commit
-  `073499b`: the partition again passes (`SIGNOFF PASS fdi_lane`, 28
-  checks, same figures) and the top is placed; its tree, routes, final
-  stage, sign-off, views and project checks are still to run, about six
-  hours (`runs/record_release.rst`, section 12).
+  (`SIGNOFF PASS fdi_lane`, 28 checks, record 16 of 16), with the same
+  figures as in every release since `release-1`.
+- The top's recording run gives `SIGNOFF FAIL fdi_top`: 28 checks pass,
+  among them slack (42 of 42: setup +8.9 ps, hold +7.1 ps), LVS, routing,
+  DRC, IR drop, clocks and mutants, and electrical fails on one pin,
+  `_60355_/A` at 0.333 ns against 0.32 ns at SS: a BUFx3 from placement
+  drives one inverter 207 um away, the longest net of the die, which
+  global route's estimate had passed (review finding L17). The top's
+  release run did not start, since it follows a passing recording run.
+- Flat timing across the hierarchy now passes on `release-4`: setup
+  +7.5 ps and hold +21.2 ps at SS, hold +7.0 ps at FF, and shift in both
+  corners. The miss of `release-1` (-11.5 ps, review finding L12) is
+  closed by the partition views' slew bound.
+- Commit `1168ad0` cuts wires at 150 um in global route's first slew
+  repair. On the global route of `release-4` it took 62 cells and left no
+  slew violation; it has not yet been through detailed routing and
+  sign-off in a release run.
 - Utilization misses its band at both levels, listed after three attempts.
+- On this machine the whole release takes about four hours from an empty
+  build folder (detailed routing on fourteen threads since `4a641de`).
+
+Earlier: `release-1` (commits `d96ffb3` to `ba85df6`, layout of `93e9444`)
+passed both levels' sign-off under the release bars but missed flat timing
+by 11.5 ps; `release-2` and `release-3` were cut short by the end of their
+sessions and a change of machine (`runs/record_release.rst`, sections 1 to
+12). Figures in the table name the run that gave them.
 
 The RTL of both levels is frozen at commit `1b7edb6`
 (`runs/record_rtl_freeze.rst`). The figures below name the run that gave
@@ -67,19 +57,19 @@ them, and the records in `runs/` give the commands.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 28 checks, record 16 of 16 | `release-1` (recorded: `lane-signoff-5`, same figures in `release-1`) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, record 16 of 16 | `release-1` (recorded: `release-1-vt2`) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 28 checks, record 16 of 16 | `release-4` (same figures in `release-1` and `lane-signoff-5`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, electrical fails on one pin (missed); `release-1` passed under the release bars with 30 checks | `release-4` (recording run), `release-1` |
 | Setup at SS with OCV, partition | 0 ps | +109.3 ps (every mode and corner) | `lane-signoff-5`, `release-1` |
 | Hold at SS and FF, partition | 0 ps | +3.8 ps (worst of all) | `lane-signoff-5`, `release-1` |
-| Setup, top (every mode and corner) | 0 ps | +15.0 ps (estimate: SRAM view typical only) | `release-1-vt2` |
-| Hold, top, func | 0 ps | +10.0 ps (SS), +7.5 ps (TT), +1.4 ps (FF) | `release-1-vt2` |
-| Hold, top, shift | 0 ps | +10.0 ps (SS), +7.5 ps (TT), +1.4 ps (FF) | `release-1-vt2` |
+| Setup, top (every mode and corner) | 0 ps | +8.9 ps (estimate: SRAM view typical only) | `release-4` |
+| Hold, top, func | 0 ps | +21.2 ps (SS), +7.1 ps (FF) in the final report; +7.1 ps worst in the sign-off | `release-4` |
+| Hold, top, shift | 0 ps | within the sign-off's +7.1 ps worst of modes and corners; flat +21.2 ps (SS), +7.0 ps (FF) | `release-4`, `checks-10` |
 | Port skew, top | 50 ps func, 250 ps shift | 21.6 ps (core_clk, SS) and 21.7 ps (scan_clk, SS) | `release-1-vt2` |
-| Slew, top | 320 ps | 307.8 ps at SS, no pin over (12 pins over, worst 327 ps, before the swaps) | `release-1-vt2` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 586.3 ps and 89.6 ps (SS), 359.0 ps and 61.9 ps (FF) | `checks-9` |
-| rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.6 ps and 19.5 ps (SS), 140.2 ps and 13.4 ps (FF) | `checks-9` |
+| Slew, top | 320 ps | 333.2 ps at SS on `_60355_/A`, one pin over (missed; cause in review finding L17) | `release-4` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 578.4 ps and 83.4 ps (SS), 356.7 ps and 61.0 ps (FF) | `checks-10` |
+| rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.3 ps and 19.5 ps (SS), 139.9 ps and 13.4 ps (FF), worst of the four | `checks-10` |
 | Gray-bus spread and delay | 150 ps, 700 ps | 47.2 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `checks-9` |
-| Flat timing across the hierarchy | 0 ps | func: setup -11.5 ps (SS, one endpoint; missed), hold +10.0 ps (SS) and +1.4 ps (FF); shift: setup +121.0 ps, hold +10.0 ps (SS) and +1.4 ps (FF) | `checks-9` |
+| Flat timing across the hierarchy | 0 ps | func: setup +7.5 ps, hold +21.2 ps (SS), setup +251.3 ps, hold +7.0 ps (FF); shift: setup +156.5 ps, hold +21.2 ps (SS), setup +420.4 ps, hold +7.0 ps (FF) | `checks-10` (`release-1`, `checks-9`: setup -11.5 ps) |
 | Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists of `top-route-5` and `top-route-7`, over 9 locks and 16 later markers | `checks-5`, `checks-7` |
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-1` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS), estimate (SRAM power from Liberty) | `lane-signoff-6`, `release-1-vt2` |
@@ -105,7 +95,7 @@ the value nearest the plan, and the count is reported as it is
 
 ![Routed top](runs/fdi_top_routed.png)
 
-The routed top (`release-1`), M2 to M7.
+The routed top (`release-4`, commit `ff25aff`), M2 to M7.
 
 ![Routed partition](runs/fdi_lane_routed.png)
 
@@ -115,15 +105,17 @@ The routed partition (`lane-route-5`).
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Flat timing on `release-1` (`checks-9`) misses setup by 11.5 ps at SS on
-  one functional path, `scan_in[42]` into `u_lane0`, which the top's
-  sign-off on the partition's view reads at over +100 ps. The view's setup
-  values were taken at an ideal edge, and the top drove 112 partition pins
-  over 100 ps at SS, up to 316 ps (review finding L12,
-  `runs/record_release.rst`, section 10). The views now carry a slew bound
-  at each data input (commit `4c8bee4`), and the rebuild of the top on
-  them (`release-2`) is not finished. Earlier flat misses had other causes
-  (shift hold -23.7 ps on `top-route-7`, closed on `release-1`).
+- The top's slew check fails on one pin of `release-4` (`_60355_/A`,
+  0.333 ns against 0.32 ns at SS), a 207 um net from a BUFx3 whose
+  estimate at global route had passed. Global route now cuts wires at
+  150 um (commit `1168ad0`, review finding L17); that fix has been run
+  through global route only. Slew has had three earlier fixes, each of
+  which closed the pins it was made for: threshold-voltage swaps in the
+  final stage (L11), port buffers back at their pins (L14), and slew read
+  on the fresh route that detailed routing follows (L16).
+- Flat timing missed on `release-1` by 11.5 ps (review finding L12) and
+  passes on `release-4` (`checks-10`), whose top was built on the views
+  with the slew bound at each data input.
 - The top's final stage repairs its last slew and hold misses by
   threshold-voltage swaps of the same footprint (review finding L11). A
   first version that extracted and wrote the database in one session broke
@@ -146,9 +138,10 @@ Each miss stands in `signoff/pending` with its figure.
   at FF (`runs/record_closure_hold.rst`), and the repairs after global route
   add about 750 cells (49,161 placed cells on `top-route-5`, 49,898 on
   `top-route-7`; `runs/record_top_long_nets.rst`).
-- On this machine the release needs more than one session (about 7.5 hours
-  from an empty build folder), so it goes on from the kept build folder
-  (`runs/record_release.rst`).
+- The release is not yet complete in one run. On the machine of
+  `release-4`, with detailed routing on fourteen threads, the whole release
+  takes about four hours from an empty build folder; earlier machines took
+  about 7.5 hours, more than one session.
 - Partition mutant 17 and top mutants 14 and 96 survive within the bars, and
   none changes a port of the top in an RTL simulation. Partition mutants 21
   and 108 change only `sts_marker_bad`, which the top leaves unconnected. The

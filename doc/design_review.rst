@@ -437,7 +437,7 @@ test or run that covers it.
      - medium
      - The first slew repair after global route cuts wires at 150 um
        (``-max_wire_length``), ahead of the hold repair.
-     - On a copy of ``release-4``'s global route, 62 cells, no slew
-       violation and setup 3.6 ps lower; the rebuilt global route read
-       setup +19.8 ps and hold +8.0 ps (``runs/record_release.rst``,
-       section 13)
+     - Trial ``release-4-wire``: global route setup +19.8 ps and hold
+       +8.0 ps, no router violation, and on the extracted layout no slew
+       violation, setup +20.0 ps and hold +7.1 ps before any swap; not yet
+       signed off (``runs/record_release.rst``, section 13)

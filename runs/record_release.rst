@@ -669,3 +669,13 @@ The trial ``release-4-wire`` made the top's global route of commit
    [INFO FLW-0983] Shift hold after repair 7.3 ps; 1 slew violations.
    [INFO FLW-1015] Fresh route: 2 slew violations; shift hold 1.6 ps, setup 317.9 ps.
    [INFO FLW-1016] After the repair on the fresh route: 0 slew violations; shift hold 9.9 ps, setup 317.9 ps.
+   detailed route: 15,735 / 2,052 / ... / 6 / 6 / 0 violations, 58 min on 14 threads (21:52 to 22:49,
+                   beside the recording run and the project checks)
+   [INFO FLW-0990] Before the swaps: 0 slew violations; setup 20.0 ps, hold 7.1 ps.
+   [INFO FLW-0998] After 0 swaps: 0 pins over the design's 320 ps slew limit; setup 20.0 ps, hold 7.1 ps.
+
+On the extracted layout of the trial no pin is over the slew limit and no
+swap is needed, with setup +20.0 ps and hold +7.1 ps in the swap step's
+functional reading at SS and FF. The trial's final stage, views and
+sign-off were not run before the session landed; the next release run
+from an empty build folder at a commit after ``1168ad0`` makes them.

@@ -38,9 +38,11 @@ release bars and the top failing one check on one pin
   corners. The miss of `release-1` (-11.5 ps, review finding L12) is
   closed by the partition views' slew bound.
 - Commit `1168ad0` cuts wires at 150 um in global route's first slew
-  repair. On the global route of `release-4` it took 62 cells and left no
-  slew violation; it has not yet been through detailed routing and
-  sign-off in a release run.
+  repair. The trial `release-4-wire` routed the top of that commit from
+  `release-4`'s clock trees with no router violation, and its extracted
+  layout read no slew violation, setup +20.0 ps and hold +7.1 ps before any
+  swap. Its final stage and sign-off have not been run; the next release
+  run makes them.
 - Utilization misses its band at both levels, listed after three attempts.
 - On this machine the whole release takes about four hours from an empty
   build folder (detailed routing on fourteen threads since `4a641de`).
@@ -68,22 +70,22 @@ them, and the records in `runs/` give the commands.
 | Slew, top | 320 ps | 333.2 ps at SS on `_60355_/A`, one pin over (missed; cause in review finding L17) | `release-4` |
 | core_clk insertion and skew, flat | 600 ps, 100 ps | 578.4 ps and 83.4 ps (SS), 356.7 ps and 61.0 ps (FF) | `checks-10` |
 | rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.3 ps and 19.5 ps (SS), 139.9 ps and 13.4 ps (FF), worst of the four | `checks-10` |
-| Gray-bus spread and delay | 150 ps, 700 ps | 47.2 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `checks-9` |
+| Gray-bus spread and delay | 150 ps, 700 ps | 47.3 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `checks-10` |
 | Flat timing across the hierarchy | 0 ps | func: setup +7.5 ps, hold +21.2 ps (SS), setup +251.3 ps, hold +7.0 ps (FF); shift: setup +156.5 ps, hold +21.2 ps (SS), setup +420.4 ps, hold +7.0 ps (FF) | `checks-10` (`release-1`, `checks-9`: setup -11.5 ps) |
 | Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists of `top-route-5` and `top-route-7`, over 9 locks and 16 later markers | `checks-5`, `checks-7` |
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-1` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS), estimate (SRAM power from Liberty) | `lane-signoff-6`, `release-1-vt2` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `release-1`, `release-1-vt2` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12% (60.95% on `lane-route-4`), top 50.99% (50.90% on `top-route-5`; both missed) | `checks-9` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12%, top 51.10% (both missed; 50.99% on `release-1`) | `checks-10` |
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-1` |
 | Channels between partitions | at most 10 um | 5.94 um | `checks-9` |
-| SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `checks-9` |
+| SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `checks-10` |
 | Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 35,630 placed | `lane-signoff-5` |
 | Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,449 placed | `release-1` |
 | Power (workload, TT) | none | partition 19.4 mW; top 245.0 mW with the four partitions and the SRAMs (estimate; `top5-full` read 167.3 mW, 77.5 mW less, which is four times the partition's 19.4 mW) | `release-1` |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-1`, `release-1-vt2` |
 | Mutants | 85% of all, 70% of control | partition 28 of 30 and 19 of 20 with the top's testbench (release bars), 29 of 30 and 20 of 20 with its own testbench as well; top 29 of 30 and 19 of 20 | `release-1`, `lane-bench-1`, `release-1-vt2` |
-| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, every reset register bit read on its flop (577 in the partition; 3,064 at the top with the four partitions, 11 removed by synthesis) | `scripts/reset_sim.py`, `checks-9` |
+| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, every reset register bit read on its flop (577 in the partition; 3,064 at the top with the four partitions, 11 removed by synthesis) | `scripts/reset_sim.py`, `checks-9`, `checks-10` |
 | Scan shift simulation | every chain | 16 partition chains (5,450 flops); 96 top chains (31,964 flops, longest 452), on the final netlists of `top-route-5` and of `top-route-7` | `checks-5`, `checks-7` |
 
 Both levels synthesize to about twice their planned cell counts, so their
@@ -108,8 +110,9 @@ Each miss stands in `signoff/pending` with its figure.
 - The top's slew check fails on one pin of `release-4` (`_60355_/A`,
   0.333 ns against 0.32 ns at SS), a 207 um net from a BUFx3 whose
   estimate at global route had passed. Global route now cuts wires at
-  150 um (commit `1168ad0`, review finding L17); that fix has been run
-  through global route only. Slew has had three earlier fixes, each of
+  150 um (commit `1168ad0`, review finding L17); on the trial
+  `release-4-wire` the extracted layout has no pin over the limit, but it
+  has not been signed off. Slew has had three earlier fixes, each of
   which closed the pins it was made for: threshold-voltage swaps in the
   final stage (L11), port buffers back at their pins (L14), and slew read
   on the fresh route that detailed routing follows (L16).
@@ -132,7 +135,7 @@ Each miss stands in `signoff/pending` with its figure.
 - Utilization at both levels after three attempts each (hold margin, chains
   stitched by clock leaf, delay cells for hold), and a fourth at the
   partition (area recovery, 0.14%): the partition 61.12% against at most
-  61%, the top 50.99% against at most 49% (`checks-9`). At the top, about 3,150 hold cells
+  61%, the top 51.10% against at most 49% (`checks-10`; 50.99% in `checks-9`). At the top, about 3,150 hold cells
   delay the rx_data inputs, whose budget counts from the rx clock's edge at
   the port while the partitions' registers take the clock about 117 ps later
   at FF (`runs/record_closure_hold.rst`), and the repairs after global route

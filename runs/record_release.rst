@@ -639,6 +639,12 @@ beside the trial below:
    CLOCK RESULT rx_clk0 fast sinks 1810 skew 13.4 insertion 139.9
    CLOCK PASS
 
+The latency check on the final netlists read ``latency: PASS 13 core_clk
+edges from EB read to the first beat`` over 9 locks and 16 later markers,
+and Gray buses, SLVT share and the reset simulations passed; utilization
+read 61.12% and 51.10% (missed, listed). The scan shift simulations had not
+ended when the session landed.
+
 Flat timing, which missed on ``release-1`` by 11.5 ps (review finding L12),
 passes: the top built on the views with the slew bound at each data input
 no longer drives a partition pin beyond it.

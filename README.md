@@ -72,7 +72,7 @@ them, and the records in `runs/` give the commands.
 | rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.3 ps and 19.5 ps (SS), 139.9 ps and 13.4 ps (FF), worst of the four | `checks-10` |
 | Gray-bus spread and delay | 150 ps, 700 ps | 47.3 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `checks-10` |
 | Flat timing across the hierarchy | 0 ps | func: setup +7.5 ps, hold +21.2 ps (SS), setup +251.3 ps, hold +7.0 ps (FF); shift: setup +156.5 ps, hold +21.2 ps (SS), setup +420.4 ps, hold +7.0 ps (FF) | `checks-10` (`release-1`, `checks-9`: setup -11.5 ps) |
-| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists of `top-route-5` and `top-route-7`, over 9 locks and 16 later markers | `checks-5`, `checks-7` |
+| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists of `release-4`, over 9 locks and 16 later markers (also on `top-route-5` and `top-route-7`) | `checks-10` (`checks-5`, `checks-7`) |
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-1` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.25% (VDD), 1.64% (VSS), estimate (SRAM power from Liberty) | `lane-signoff-6`, `release-1-vt2` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (top: 126 of 630 windows drawn by the command) | `release-1`, `release-1-vt2` |

@@ -360,7 +360,9 @@ test or run that covers it.
        which the view is pessimistic for both checks.
      - ``scripts/flat_timing.py`` on ``release-1`` (the miss) and on
        ``release-2`` (the rebuild with the bounded views, routed; its
-       sign-off and flat timing are still to run)
+       sign-off and flat timing were not run). Flat timing passes on
+       ``release-4`` (func setup +7.5 ps at SS) and on ``release-5``
+       (+34.1 ps) (``runs/record_release.rst``, sections 13 and 14)
    * - L13
      - With the bounded views, the routed top of ``release-2`` read setup
        -22.5 ps at SS into ``u_lane0/scan_in[9]``, a net from the south edge
@@ -376,8 +378,10 @@ test or run that covers it.
        pin behind an RVT delay cell, which has no slower twin.
      - ``flow/fdi_top/vt_swap.tcl`` on a copy of ``release-2``'s routed
        database (``runs/record_release.rst``, section 11); ``release-2``
-       was not finished (its build folder was lost), and the swaps are
-       still to run on a routed top (``release-3``)
+       was not finished (its build folder was lost). On ``release-4`` the
+       step ran on the routed top (one slew swap); on ``release-5`` it
+       found nothing to swap, with setup +20.0 ps and hold +7.1 ps
+       before it (``runs/record_release.rst``, sections 13 and 14)
    * - L14
      - The recording run of ``release-2`` read two input port buffers over
        the slew limit at SS (``input2161/A`` 0.350 ns, ``input2160/A``
@@ -395,8 +399,10 @@ test or run that covers it.
        again on a fresh global route while hold reads under half its
        margin (at most two rounds).
      - Placement of ``release-3`` (commit ``073499b``): 322 buffers moved,
-       none left beyond 20 um; the routed top and its sign-off are still
-       to run (``runs/record_release.rst``, section 12)
+       none left beyond 20 um (``runs/record_release.rst``, section 12).
+       ``release-5``: the same 322 at placement and 46 at global route;
+       no port buffer over the slew limit and no port without a buffer in
+       the sign-off, which passes (section 14)
    * - L15
      - The routed top of ``release-4`` stopped in the final stage's swap
        step: the pins near the slew limit are read from the timer's report,
@@ -439,5 +445,8 @@ test or run that covers it.
        (``-max_wire_length``), ahead of the hold repair.
      - Trial ``release-4-wire``: global route setup +19.8 ps and hold
        +8.0 ps, no router violation, and on the extracted layout no slew
-       violation, setup +20.0 ps and hold +7.1 ps before any swap; not yet
-       signed off (``runs/record_release.rst``, section 13)
+       violation, setup +20.0 ps and hold +7.1 ps before any swap
+       (``runs/record_release.rst``, section 13). ``release-5`` at commit
+       ``3865e7e``: no pin over the slew limit in the sign-off (worst
+       0.304 ns at SS), SIGNOFF PASS fdi_top, also under the release bars
+       (section 14)

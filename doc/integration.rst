@@ -14,14 +14,17 @@ given in the Surat-FDI interface, and its design in the Surat-FDI
 specification.
 
 Chip-level timing reads the top's views with the partition's views once, for
-all four instances. The views come from the layouts listed below. The block
-is not signed off yet, and its open items are listed in section 12.
+all four instances. The views come from the layouts listed below, both
+made by one ``make signoff RELEASE=1`` at the commit that the README names
+for release 1.0. Both levels pass the sign-off command; the project's
+utilization check misses at both levels, and the open items are listed in
+section 12.
 
 =========  ==============  =====================================================  ==================
 Level      Layout run      Sign-off verdict                                       Sign-off run
 =========  ==============  =====================================================  ==================
-fdi_lane   lane-route-5    SIGNOFF PASS                                           lane-signoff-6
-fdi_top    top-route-7     27 checks pass, 3 open, 4 not applicable               top7-full
+fdi_lane   release-5       SIGNOFF PASS, also under the release bars              release-5-lane
+fdi_top    release-5       SIGNOFF PASS, also under the release bars              release-5
 =========  ==============  =====================================================  ==================
 
 2 Hand-off views
@@ -138,14 +141,17 @@ is given in the Surat-FDI specification, section 7.1.
 =============================  ===============  ==============  ==============  =================================
 Clock, scope                   Insertion (ps)   Skew (ps)       Limit (ps)      Run
 =============================  ===============  ==============  ==============  =================================
-core_clk, flat                 562.6            88.1            600, 100        top-route-7 (flat timing check)
-core_clk, flat, FF             345.1            65.9            100             top-route-7 (flat timing check)
-rx_clkN, flat                  238.8            19.5            350, 80         top-route-7 (flat timing check)
-hclk, top registers            90.9 to 93.6     2.7                             top-route-5 (final report)
-scan_clk in shift, top         764.4 (mean)     28.7 at the     250 at port     top5-full
+core_clk, flat                 578.7            87.4            600, 100        release-5 (clock tree check)
+core_clk, flat, FF             355.9            63.7            100             release-5 (clock tree check)
+rx_clkN, flat                  238.3            19.5            350, 80         release-5 (clock tree check)
+rx_clkN, flat, FF              140.0            13.4            80              release-5 (clock tree check)
+hclk, top registers            90.7 to 93.2     2.5                             release-5 (final report)
+scan_clk in shift, top         743.4 (mean)     21.6 at the     250 at port     release-5
                                                 port registers  registers
-core_clk, partition alone      220.0 (mean)     48.3            300, 50         lane-route-5
-rx_clk, partition alone        183.1 (mean)     16.2            300, 80         lane-route-5
+core_clk, partition alone      220.0 (mean)     48.3            300, 50         lane-route-5 (mean also in
+                                                                                release-5-lane)
+rx_clk, partition alone        183.1 (mean)     16.2            300, 80         lane-route-5 (mean also in
+                                                                                release-5-lane)
 =============================  ===============  ==============  ==============  =================================
 
 4 Port timing
@@ -200,8 +206,8 @@ scan ports in shift        scan_clk    both      2.0
 
 Every signal pin lies on the block's edge, as listed below. Pins on the west
 and east edges are 0.192 x 0.024 um on M4 tracks, and pins on the north and
-south edges 0.024 x 0.192 um on M5 tracks. The figures are those of the
-layout of top-route-5, whose floorplan top-route-7 keeps.
+south edges 0.024 x 0.192 um on M5 tracks. The counts were read from the
+final DEF of release-5.
 
 =====  =====  =====  ==================================================================
 Edge   Layer  Pins   Ports
@@ -258,8 +264,8 @@ SRAM counts 3 mW. The shares and the drops measured are listed below.
 =========  ============================================  ======  ====================  ==============
 Level      Share                                         Limit   Drop, VDD / VSS       Run
 =========  ============================================  ======  ====================  ==============
-fdi_top    bumps to each cell and partition pin          2.5%    2.25% / 1.64%         top7-full
-fdi_lane   partition pins to each cell                   0.5%    0.248% / 0.222%       lane-signoff-6
+fdi_top    bumps to each cell and partition pin          2.5%    2.26% / 1.64%         release-5
+fdi_lane   partition pins to each cell                   0.5%    0.248% / 0.222%       release-5-lane
 =========  ============================================  ======  ====================  ==============
 
 A chip whose bumps do not follow this pattern must rerun the top's drop
@@ -385,14 +391,11 @@ routing corridor for the reorder.
 12 Open items
 =============
 
-The top's layout (top-route-7) misses the specification in shift-mode hold
-on one scan input into a partition's rx chain (-7.5 ps at SS; flat timing
-reads -23.7 ps on the inputs of that partition's rx-clocked flops) and in
-the slew of three pins (worst 0.366 ns). Its views and SDCs carry those
-misses until a layout built with the flow's fixes replaces it: the
-partition's views with the top's rx_clk slew, and a buffer at the start of
-each long net to partition inputs. The top was routed and signed off with
-the partition views of lane-route-5.
+Utilization misses its band at both levels on the layouts of release-5:
+61.12% in the partition and 51.23% at the top (the specification's 58% and
+46%, each +/- 3 points). The outlines are those fixed at RTL freeze, and
+the cells above the band are hold and slew repair (the README's open
+items). Every other figure of this document meets its limit.
 
 The hand-off carries one RC corner, the only one that the flow extracts.
 

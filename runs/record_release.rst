@@ -685,3 +685,155 @@ swap is needed, with setup +20.0 ps and hold +7.1 ps in the swap step's
 functional reading at SS and FF. The trial's final stage, views and
 sign-off were not run before the session landed; the next release run
 from an empty build folder at a commit after ``1168ad0`` makes them.
+
+14 Release run ``release-5``
+============================
+
+On 2026-12-22 at 23:34 UTC ``make signoff RELEASE=1`` started on a fresh
+clone of commit ``3865e7e``, with ``build/`` an empty folder, on the machine
+of ``release-4`` (15 cores, 48 GB). The commit holds the global-route
+changes of ``ff25aff`` and ``1168ad0`` (review findings L16 and L17). Beside
+the run, until 01:37, the trial ``release-4-wire`` made its final stage and
+a partial sign-off (section 13 and below).
+
+The partition repeated exactly, with the same figures as every release
+since ``release-1`` (wire length 185,213 um, setup +109.3 ps, hold
++3.8 ps); the recording run left its rows of ``runs/signoff.csv``
+unchanged:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_lane.toml -j 8 --record                 (00:05 to 00:16)
+   SIGNOFF PASS fdi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff run signoff/fdi_lane.toml --release -j 8 --out build/signoff_release/fdi_lane   (00:16 to 00:30)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdi_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's stages, from the flow's logs, repeated those of the trial
+``release-4-wire`` line for line:
+
+.. code-block:: text
+
+   [INFO FLW-1013] 322 port buffers moved back to their pins; the farthest was 177.2 um away.   (placement)
+   [INFO FLW-0980] After the stock repair: 0 slew, 0 capacitance violations; setup 13.1 ps, hold 8.0 ps.
+   [INFO FLW-1013] 46 port buffers moved back to their pins; the farthest was 15.1 um away.     (global route)
+   [INFO FLW-0981] After the second repair: 0 slew, 0 capacitance violations; setup 19.8 ps, hold 2.7 ps.
+   [INFO FLW-1014] Hold round 1: 2.7 to 8.0 ps; 0 slew violations; setup 19.8 ps.
+   [INFO FLW-0982] Shift hold before repair -4.9 ps; 1 slew violations.
+   [INFO FLW-0983] Shift hold after repair 7.3 ps; 1 slew violations.
+   [INFO FLW-1015] Fresh route: 2 slew violations; shift hold 1.6 ps, setup 317.9 ps.
+   [INFO FLW-1016] After the repair on the fresh route: 0 slew violations; shift hold 9.9 ps, setup 317.9 ps.
+   global route: 0 overflow, 23.41% of the resources
+   detailed route: 21,344 / 2,544 / 1,978 / 24 / 8 / 6 / 0 violations, 53 min on 14 threads
+   [INFO FLW-0990] Before the swaps: 0 slew violations; setup 20.0 ps, hold 7.1 ps.
+   [INFO FLW-0998] After 0 swaps: 0 pins over the design's 320 ps slew limit; setup 20.0 ps, hold 7.1 ps.
+   final report: setup +20.0 ps and hold +24.2 ps at SS, setup +257.5 ps and hold +7.1 ps at FF;
+                 49,947 cells
+
+.. csv-table:: Stages of ``release-5`` (wall time, UTC 2026-12-22 and 23)
+   :header-rows: 1
+
+   Level, Stage, From, To, Minutes
+   fdi_lane, synthesis to global route, 23:34, 23:45, 11
+   fdi_lane, detailed route (14 threads), 23:45, 00:00, 15
+   fdi_lane, final report, GDS and views of three corners, 00:00, 00:04, 4
+   fdi_top, synthesis and floorplan, 00:04, 00:07, 3
+   fdi_top, placement with scan stitching, 00:07, 00:14, 7
+   fdi_top, clock trees in both modes, 00:14, 00:41, 27
+   fdi_top, global route in three sessions, 00:41, 01:00, 19
+   fdi_top, detailed route (14 threads), 01:00, 01:53, 53
+   fdi_top, swaps, final report and GDS, 01:53, 01:58, 5
+   both, hand-off views, 01:58, 02:16, 18
+   fdi_top, recording run (-j 8), 02:17, 02:48, 31
+
+The top's recording run passed:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_top.toml -j 8 --record                 (02:17 to 02:48)
+   PASS  electrical   13 of 13 items passed, 254 s      (worst slew place9598/A 0.304 ns at SS)
+   PASS  slack        42 of 42 items passed, 258 s
+   PASS  lvs          7 of 7 items passed, 410 s
+   PASS  ir           2 of 2 items passed, 743 s        (VDD 2.255%, VSS 1.642%)
+   PASS  clocks       13 of 13 items passed, 831 s
+   PASS  drc          3 of 3 items passed, 1340 s
+   PASS  mutants      2 of 2 items passed, 1405 s
+   figures: bench_codeword_cycles=12.799 synth_cells=37918 die_area_um2=60326 core_area_um2=58812
+            cell_area_um2=7866.2 wire_length_um=5.3271e+05 power_mw=245.16 period_ns=1
+            setup_slack_ns=0.022319 hold_slack_ns=0.004095 timed_endpoints=47835 exceptions=20
+            excepted_endpoints=261 max_delays_ns=0.7
+   SIGNOFF PASS fdi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst slacks: setup +22.3 ps at SS (``scan_in[45]`` to
+``u_lane0/scan_in[13]``, func), hold +7.1 ps at FF in func
+(``rx_data2[38]`` to ``u_lane2/rx_data[38]``) and +4.1 ps at FF in shift
+(``scan_in[7]`` to a scan input of ``u_deinterleave1``). The excerpts in
+``runs/timing`` were written from this run and the partition's recording
+run by ``scripts/timing_excerpt.py``. The run wrote the top's figures into
+``runs/signoff.csv``, which is committed from it.
+
+The project checks then ran one after another, as the make file runs its
+targets in sequence (``.NOTPARALLEL``), with the top's release run last.
+To have the release runs inside the session, the top's release run and the
+top's scan shift simulation were also started by hand at 03:05, beside the
+sequence, each with its own output folder (``build/hand``), with the same
+commands as the make file's targets:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_top.toml --release -j 8 --out build/hand/release_top
+   python3 scripts/scan_shift.py --level fdi_top --netlist .../6_final.v --lane-netlist .../6_final.v \
+       --work build/hand/scan_top
+
+The top's release run passed:
+
+.. code-block:: text
+
+   signoff run signoff/fdi_top.toml --release -j 8 --out build/hand/release_top   (03:05 to 03:34)
+   PASS  drc          3 of 3 items passed, 1537 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are those of the recording run, line for line.
+
+While the top was in detailed routing, the trial ``release-4-wire`` of
+section 13 made its final stage (setup +20.0 ps and hold +24.2 ps at SS,
+hold +7.1 ps at FF, no swap) and a partial sign-off with four threads
+(``--only`` twelve checks, among them electrical, slack, clocks, lvs,
+routing and ir): all twelve passed, with setup +22.3 ps and hold +4.1 ps,
+the figures that ``release-5`` then gave. Its layout came from the
+clock-tree database of ``release-4``, which ``release-5`` repeated, through
+the same global route, so it foretold the release and is not part of it.
+
+The project checks on the final netlists and parasitics, from their logs
+in ``build/signoff_checks``:
+
+.. code-block:: text
+
+   FLAT RESULT func slow setup_wns 34.1 setup_tns 0.0 hold_wns 24.2 hold_tns 0.0 unconstrained 0
+   FLAT RESULT func fast setup_wns 256.7 setup_tns 0.0 hold_wns 6.8 hold_tns 0.0 unconstrained 0
+   FLAT RESULT shift slow setup_wns 161.6 setup_tns 0.0 hold_wns 24.2 hold_tns 0.0 unconstrained 0
+   FLAT RESULT shift fast setup_wns 422.1 setup_tns 0.0 hold_wns 4.8 hold_tns 0.0 unconstrained 0
+   FLAT PASS
+   CLOCK RESULT core_clk slow sinks 24715 skew 87.4 insertion 578.7
+   CLOCK RESULT core_clk fast sinks 24715 skew 63.7 insertion 355.9
+   CLOCK RESULT rx_clk0 slow sinks 1810 skew 19.5 insertion 238.3      (rx_clk1 to 3 within 0.2 ps)
+   CLOCK RESULT rx_clk3 fast sinks 1810 skew 13.4 insertion 140.0      (the worst of the four)
+   CLOCK PASS
+   GRAY RESULT u_lane0/u_ingress.write_gray slow bits 4 spread 47.3 delay 87.3   (the worst copy)
+   GRAY RESULT u_lane0/u_ingress.write_gray fast bits 4 spread 24.5 delay 44.3
+   GRAY PASS
+   VT RESULT fdi_lane given cells 35630 slvt 0 share 0.00%
+   VT RESULT fdi_top given cells 49947 slvt 0 share 0.00%
+   UTIL FAIL: fdi_lane utilization 61.12% is outside 58.0% +/- 3.0 points
+   UTIL FAIL: fdi_top utilization 51.23% is outside 46.0% +/- 3.0 points
+   UTIL CHANNEL u_lane1 u_lane0 width 5.940                             (all three channels)
+   RESET PASS   (RTL; final netlists: 577 reset bits of the partition, 3,064 at the top)
+   latency: PASS 13 core_clk edges from EB read to the first beat      (RTL, and final netlists: 9 locks, 16 later markers)
+   SCAN PASS    5450 flops on 16 of 16 chains, longest 452              (partition)
+   SCAN PASS    31964 flops on 96 of 96 chains, longest 452             (top, by hand at 03:05, 266 s)
+
+Every project check passes except utilization, which misses at both
+levels as in every release and stays on the pending list after three
+attempts at each level.

@@ -66,3 +66,6 @@ release-4-vt,fdi_top,4a641de,"top routed with 0 violations (53 min on 14 threads
 release-4,fdi_top,ff25aff,"global route onwards on the same build folder with the fresh-route repair (FLW-1015: 1 slew violation, shift hold +0.4 ps; FLW-1016: 0, +10.1 ps); routed with 0 violations (54 min); recording run SIGNOFF FAIL fdi_top: 28 passed, electrical fails on _60355_/A 0.333 ns at SS (207 um net from a BUFx3)",+8.9,0,+7.1,0,pass,"7,833.7",50.3% (flow report)
 checks-10,both,ff25aff,"project checks on the final netlists of release-4: flat timing passes in both modes (func setup +7.5 ps SS, hold +7.0 ps FF); clock trees, Gray buses, SLVT, reset and latency (13) pass; utilization 61.12% and 51.10% miss; scan shift not ended at landing",+7.5 (flat),0,+7.0 (flat FF),-,-,-,-
 release-4-wire,fdi_top,1168ad0,"global route with wires cut at 150 um, on the clock-tree database of release-4 in a separate build folder: setup +19.8 ps, hold +8.0 ps (func); fresh route 2 slew violations and shift hold +1.6 ps, then 0 and +9.9 ps; detailed route 0 violations (58 min); extracted: 0 slew violations, setup +20.0 ps, hold +7.1 ps before any swap; final stage and sign-off not run",+20.0 (extracted),-,+7.1 (extracted),0,0 (router),-,-
+release-4-wire-partial,fdi_top,1168ad0,"final stage of the trial (setup +20.0 ps SS, hold +7.1 ps FF, no swap) and signoff run --only of twelve checks on four threads (electrical, slack, clocks, lvs, routing, ir and others): all twelve pass",+22.3,0,+4.1 (shift FF),0,-,-,-
+release-5-lane,fdi_lane,3865e7e,"make signoff RELEASE=1 from an empty build folder in a fresh clone: same layout figures as since release-1; SIGNOFF PASS fdi_lane (27) and under the release bars (28, record 16 of 16)",+109.3,0,+3.8,0,pass,"5,080.1",61.12%
+release-5,fdi_top,3865e7e,"same run: top routed with 0 violations (53 min on 14 threads), no pin over the slew limit and no swap; SIGNOFF PASS fdi_top (29, recording run) and under the release bars (30, record 16 of 16); project checks pass except utilization",+22.3,0,+4.1 (shift FF),0,pass,"7,866.2",51.23%

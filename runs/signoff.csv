@@ -14,16 +14,16 @@ fdi_lane,synth_cells,35248
 fdi_lane,timed_endpoints,22545
 fdi_lane,wire_length_um,185213
 fdi_top,bench_codeword_cycles,12.7985
-fdi_top,cell_area_um2,7805.74
+fdi_top,cell_area_um2,7866.25
 fdi_top,core_area_um2,58812
 fdi_top,die_area_um2,60325.7
 fdi_top,excepted_endpoints,261
 fdi_top,exceptions,20
-fdi_top,hold_slack_ns,0.00141
+fdi_top,hold_slack_ns,0.004095
 fdi_top,max_delays_ns,0.7
 fdi_top,period_ns,1
-fdi_top,power_mw,245.029
-fdi_top,setup_slack_ns,0.014954
+fdi_top,power_mw,245.164
+fdi_top,setup_slack_ns,0.022319
 fdi_top,synth_cells,37918
 fdi_top,timed_endpoints,47835
-fdi_top,wire_length_um,531800
+fdi_top,wire_length_um,532714

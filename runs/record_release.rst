@@ -832,8 +832,26 @@ in ``build/signoff_checks``:
    RESET PASS   (RTL; final netlists: 577 reset bits of the partition, 3,064 at the top)
    latency: PASS 13 core_clk edges from EB read to the first beat      (RTL, and final netlists: 9 locks, 16 later markers)
    SCAN PASS    5450 flops on 16 of 16 chains, longest 452              (partition)
-   SCAN PASS    31964 flops on 96 of 96 chains, longest 452             (top, by hand at 03:05, 266 s)
+   SCAN PASS    31964 flops on 96 of 96 chains, longest 452             (top: by hand at 03:05, and in the sequence)
 
 Every project check passes except utilization, which misses at both
 levels as in every release and stays on the pending list after three
 attempts at each level.
+
+The sequence then ran the top's release run of the make file
+(``build/signoff_release/fdi_top``, 03:48 to 04:18): ``SIGNOFF PASS
+fdi_top: 30 passed``, record 16 of 16, the same figures. ``make signoff
+RELEASE=1`` ended at 04:18, 4 h 44 min after it started, with exit status
+2 from the two utilization targets, its only failing targets:
+
+.. code-block:: text
+
+   make[2]: *** [flow/signoff.mk:101: check-utilization-lane] Error 1
+   make[2]: *** [flow/signoff.mk:106: check-utilization-top] Error 1
+   make: *** [flow/signoff.mk:35: signoff] Error 2
+
+Commit ``3865e7e`` is named release 1.0: both levels pass the sign-off
+command under the release bars, and every figure of the README's table
+comes from this run, except the picture of the routed partition, whose
+layout this run repeated. The design is not signed off against every
+target, because utilization misses its band at both levels.

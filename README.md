@@ -36,7 +36,9 @@ pass the sign-off command, under the release bars too
 
 The design is not signed off against every target: utilization misses
 its band at both levels (61.12% and 51.23%), after three attempts at each
-level, and stays on the pending list with its cause (see Open items).
+level, and stays on the pending list with its cause (see Open items). It
+is the only failing target of `make signoff RELEASE=1`, which therefore
+ended with exit status 2 after 4 h 44 min.
 Earlier runs: `release-1` passed both levels' sign-off but missed flat
 timing by 11.5 ps; `release-4` failed the top's slew check on one 207 um
 net, which global route now cuts (review finding L17)
@@ -163,7 +165,7 @@ them as well and then runs `signoff run --release` on each level, with its
 reports in `build/signoff_release`. The release bars compare the figures with
 the record, so they need a run of their own. On the machine of `release-5`
 (15 cores) the build and both recording runs took 3 h 14 min from an empty
-build folder, and the checks and release runs after them run outside CI
+build folder and the whole target 4 h 44 min; it runs outside CI
 (`runs/record_release.rst`, section 14). The stages are also
 available one by one: `make lane-place`, `lane-cts`, `lane-route`,
 `lane-final`, `lane-abstract` (LEF and Liberty of each corner in

@@ -263,6 +263,76 @@ proc scan_stitch::remove_dead_driver {net} {
   }
 }
 
+# A net's own list of pins, as a set of pin names
+proc scan_stitch::pins_of {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $names
+}
+
+# The buffers and delay cells on a scan net, followed back to its source
+proc scan_stitch::source_of {net} {
+  for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each link of a stitched chain, read back from the database: every SI is on
+# a net that lists it, the head's net leads back to the scan input port, each
+# other SI to the QN of the flop before it, and the scan output port to the
+# QN of the last.
+proc scan_stitch::check_chain {chain in_port out_port links} {
+  set before ""
+  foreach flop $links {
+    set si  [$flop findITerm SI]
+    set net [$si getNet]
+    set pin "[$flop getName]/SI"
+    if {$net eq "NULL" || [lsearch -exact [pins_of $net] $pin] < 0} {
+      utl::error FLW 1017 "Chain $chain: $pin is not on a net that lists it."
+    }
+    set source [source_of $net]
+    if {$before eq ""} {
+      if {$source ne [$in_port getName]} {
+        utl::error FLW 1018 "Chain $chain: $pin does not lead back to [$in_port getName]."
+      }
+    } elseif {$source ne $before} {
+      utl::error FLW 1019 "Chain $chain: $pin does not follow [$before getName]."
+    }
+    set before $flop
+  }
+  # The output port's own net names the port, so the walk starts at the
+  # input of the buffer that drives it
+  set net [$out_port getNet]
+  set source ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set source [expr {[regexp {^(BUF|HB)} [[$driver getMaster] getName]] ?
+                          [source_of [[$driver findITerm A] getNet]] : $driver}]
+      }
+    }
+  }
+  if {$source ne $before} {
+    utl::error FLW 1020 "Chain $chain: [$out_port getName] does not follow [$before getName]."
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Stitching
 # -----------------------------------------------------------------------------
@@ -404,15 +474,22 @@ proc scan_stitch::stitch {domains args} {
       set previous [$in_port getNet]
       set previous [[[[lindex [$previous getITerms] 0] getInst] findITerm Y] getNet]
 
-      # Flops
+      # Flops. The scan input moves to its new net before the old net's dead
+      # drivers are removed: removed first, a chain whose head keeps its flop
+      # lost the port buffer and the net that the head was about to take, and
+      # the head's SI was left on a destroyed net (scan_in[8], release-6).
       foreach flop $links {
-        set si [$flop findITerm SI]
-        if {[$si getNet] ne "NULL"} {
-          set old [$si getNet]
-          $si disconnect
-          remove_dead_driver $old
+        set si  [$flop findITerm SI]
+        set old [$si getNet]
+        if {$old ne $previous} {
+          if {$old ne "NULL"} {
+            $si disconnect
+          }
+          $si connect $previous
+          if {$old ne "NULL"} {
+            remove_dead_driver $old
+          }
         }
-        $si connect $previous
         set qn [$flop findITerm QN]
         if {[$qn getNet] eq "NULL"} {
           set net [odb::dbNet_create $block "scan_[$flop getId]_qn"]
@@ -429,6 +506,7 @@ proc scan_stitch::stitch {domains args} {
       }
       $out_port connect $previous
       buffer_port $out_port
+      check_chain $chain $in_port $out_port $links
 
       utl::info FLW 946 "Chain $chain on $root: [llength $links] flops."
       incr total [llength $links]

@@ -450,3 +450,42 @@ test or run that covers it.
        ``3865e7e``: no pin over the slew limit in the sign-off (worst
        0.304 ns at SS), SIGNOFF PASS fdi_top, also under the release bars
        (section 14)
+   * - L18
+     - The partition's routed utilization read 61.12% against at most 61%
+       in every release. Its placement repair built the scan-enable tree
+       (5,450 SE pins) from 143 BUFx24 and 10 BUFx16f, 66 um2 or 0.8 points
+       of the partition, and the top's from 252 BUFx24 and 31 BUFx16f
+       (120 um2). The scan enable is held in both modes and shifts at 5 ns,
+       so its tree needs slew, not drive.
+     - low
+     - The placement repair of both levels bars BUFx10 to BUFx24 for its
+       own session. On the placements of ``release-5`` the repair then
+       takes BUFx8 and smaller: 40 um2 less at the partition and 77 um2
+       less at the top, with a worst SE pin slew of 123 ps and 118 ps at SS
+       against 272 ps (the 15% margin under 0.32 ns).
+     - ``release-6`` at commit ``25a08e0``: the partition's repair
+       inserted 168 buffers (4,801 um2 placed, 4,841 in ``release-5``),
+       SIGNOFF PASS fdi_lane, also under the release bars, and utilization
+       60.58% on the routed partition, inside its band; the top's routed
+       utilization 50.90% (51.23% in ``release-5``)
+       (``runs/record_release.rst``, section 15)
+   * - L19
+     - The top's hand-off views of ``release-6`` failed their SDC check
+       (setup -391.5 ps written against +15.7 ps in the flow) on a path
+       into the SI pin of ``u_deinterleave1.g_slot[4].even_entry[110]``,
+       whose net did not list that pin. Chain 8 kept its head flop when
+       the tree stage stitched the chains again; the head's SI was taken
+       off its old net, the port buffer's output, whose dead drivers were
+       then removed before the SI was connected to its new net, the same
+       net. ``scan_in[8]`` was left unconnected and chain 8 cut.
+     - high
+     - Each SI moves to its new net before the old net's dead drivers are
+       removed, and not at all when the two are one net. After stitching,
+       each chain is read back from the database, and a break stops the
+       flow (FLW-1017 to FLW-1020).
+     - Trial ``release-6-stitch`` at commit ``5f6cf4c``: the tree stage on
+       the placed top of ``release-6`` stitched all 32 chains and passed
+       the check. Trial ``release-6-stitch-old``, the check with the old
+       order: FLW-1018 on chain 8 (``runs/record_release.rst``,
+       section 15). Release 1.0 holds no such pin. Not yet shown on a
+       routed top

@@ -397,6 +397,13 @@ Utilization misses its band at both levels on the layouts of release-5:
 the cells above the band are hold and slew repair (the README's open
 items). Every other figure of this document meets its limit.
 
+After release 1.0 the scan-enable trees of both levels are built from
+BUFx8 and smaller. In run release-6 the partition's routed utilization is
+60.58%, inside its band, with SIGNOFF PASS under the release bars, and the
+top's 50.90%. That run's top has a cut scan chain from a fault of the
+chain stitching, fixed since, so the views above stay those of release-5
+until a release run at the head (the README's status).
+
 The hand-off carries one RC corner, the only one that the flow extracts.
 
 The SDC check compares the worst setup and hold slack of each mode and

@@ -69,3 +69,7 @@ release-4-wire,fdi_top,1168ad0,"global route with wires cut at 150 um, on the cl
 release-4-wire-partial,fdi_top,1168ad0,"final stage of the trial (setup +20.0 ps SS, hold +7.1 ps FF, no swap) and signoff run --only of twelve checks on four threads (electrical, slack, clocks, lvs, routing, ir and others): all twelve pass",+22.3,0,+4.1 (shift FF),0,-,-,-
 release-5-lane,fdi_lane,3865e7e,"make signoff RELEASE=1 from an empty build folder in a fresh clone: same layout figures as since release-1; SIGNOFF PASS fdi_lane (27) and under the release bars (28, record 16 of 16)",+109.3,0,+3.8,0,pass,"5,080.1",61.12%
 release-5,fdi_top,3865e7e,"same run: top routed with 0 violations (53 min on 14 threads), no pin over the slew limit and no swap; SIGNOFF PASS fdi_top (29, recording run) and under the release bars (30, record 16 of 16); project checks pass except utilization",+22.3,0,+4.1 (shift FF),0,pass,"7,866.2",51.23%
+release-6-lane,fdi_lane,25a08e0,"make signoff RELEASE=1 from an empty build folder in a fresh clone, scan-enable tree of BUFx8 and smaller: SIGNOFF PASS fdi_lane (27) and under the release bars (28, record 16 of 16); utilization inside its band",+114.5,0,+4.6,0,pass,"5,035",60.58%
+release-6,fdi_top,25a08e0,"same run: top routed with 0 violations (57 min on 14 threads), 7 swaps took setup from -13.4 to +10.2 ps and hold from -5.8 to +5.8 ps; stopped at the hand-off views' SDC check on a cut scan chain (scan_in[8], review finding L19); sign-off not run",+10.2 (final stage),-,+5.8 (final stage),0,0 (router),"7,985.1 (with taps)",50.90%
+release-6-stitch,fdi_top,5f6cf4c,"tree stage on the placed top of release-6 with the stitching fix and the chain check: 32 chains, 10,164 flops, check passed; later stages not run to the end",-,-,-,-,-,-,-
+release-6-stitch-old,fdi_top,5f6cf4c,"the same with the check but the old stitching order: stopped with FLW-1018 on chain 8 (the check seen to fail on the fault)",-,-,-,-,-,-,-

@@ -1,18 +1,18 @@
 name,figure,value
 fdi_lane,bench_codeword_cycles,12.7985
-fdi_lane,cell_area_um2,5080.12
+fdi_lane,cell_area_um2,5035.04
 fdi_lane,core_area_um2,8359.82
 fdi_lane,die_area_um2,8573.04
 fdi_lane,excepted_endpoints,812
 fdi_lane,exceptions,14
-fdi_lane,hold_slack_ns,0.003835
+fdi_lane,hold_slack_ns,0.004558
 fdi_lane,max_delays_ns,0.7
 fdi_lane,period_ns,1.2045
-fdi_lane,power_mw,19.3684
-fdi_lane,setup_slack_ns,0.109305
+fdi_lane,power_mw,19.263
+fdi_lane,setup_slack_ns,0.114489
 fdi_lane,synth_cells,35248
 fdi_lane,timed_endpoints,22545
-fdi_lane,wire_length_um,185213
+fdi_lane,wire_length_um,184919
 fdi_top,bench_codeword_cycles,12.7985
 fdi_top,cell_area_um2,7866.25
 fdi_top,core_area_um2,58812

@@ -16,7 +16,7 @@ SRAM columns A and B, and the top's cells by unit.
 
 ## Status
 
-Release 1.0 is commit `3865e7e`: all figures below come from its release
+Release 1.0 is commit `3865e7e`: the figures below come from its release
 run `release-5` unless a row names another run. `make signoff RELEASE=1`
 ran on a fresh clone of that commit with `build/` empty, and both levels
 pass the sign-off command, under the release bars too
@@ -34,11 +34,30 @@ pass the sign-off command, under the release bars too
   buses, SLVT share, the four-state reset simulations, latency and scan
   shift through every chain.
 
-The design is not signed off against every target: utilization misses
-its band at both levels (61.12% and 51.23%), after three attempts at each
-level, and stays on the pending list with its cause (see Open items). It
-is the only failing target of `make signoff RELEASE=1`, which therefore
-ended with exit status 2 after 4 h 44 min.
+The design is not signed off against every target. In release 1.0
+utilization missed its band at both levels (61.12% and 51.23%), which
+was the only failing target of `make signoff RELEASE=1` (exit status 2
+after 4 h 44 min).
+
+After release 1.0 (`runs/record_release.rst`, section 15):
+
+- Commit `25a08e0` builds the scan-enable trees from BUFx8 and smaller
+  (review finding L18). Its release run `release-6` gave the partition
+  `SIGNOFF PASS fdi_lane` (27 checks; 28 under the release bars, record 16
+  of 16) with setup +114.5 ps and hold +4.6 ps, and a routed utilization of
+  60.58%, inside the partition's band. The top's routed utilization went
+  from 51.23% to 50.90%, still outside its band (listed).
+- The same run stopped at the top's hand-off views: their SDC check found
+  a cut scan chain (`scan_in[8]`). A latent fault of the chain stitching,
+  which release 1.0 does not hold, left the head of chain 8 on a destroyed
+  net when the tree stage stitched the chains again (review finding L19).
+  Commit `5f6cf4c` fixes it and checks every chain after stitching; the
+  top at `25a08e0` is therefore not signed off.
+- The head has not had a release run. The fix has been run through the
+  top's tree stage (all 32 chains pass the new check) but not on a routed
+  top. The next `make signoff RELEASE=1` rebuilds both levels at the head
+  (about 4 h 45 min here).
+
 Earlier runs: `release-1` passed both levels' sign-off but missed flat
 timing by 11.5 ps; `release-4` failed the top's slew check on one 207 um
 net, which global route now cuts (review finding L17)
@@ -50,7 +69,7 @@ them, and the records in `runs/` give the commands.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`); again in `release-6` with setup +114.5 ps and hold +4.6 ps |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16 | `release-5` |
 | Setup at SS with OCV, partition | 0 ps | +109.3 ps (every mode and corner) | `release-5` |
 | Hold at SS and FF, partition | 0 ps | +3.8 ps (worst of all, shift FF) | `release-5` |
@@ -67,7 +86,7 @@ them, and the records in `runs/` give the commands.
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-5` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.255% (VDD), 1.642% (VSS), estimate (SRAM power from Liberty) | `release-5` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-5` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 61.12%, top 51.23% (both missed, listed) | `release-5` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 50.90% (missed, listed). Release 1.0: 61.12% and 51.23% | `release-6` (`25a08e0`); `release-5` |
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-5` |
 | Channels between partitions | at most 10 um | 5.94 um | `release-5` |
 | SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-5` |
@@ -92,7 +111,7 @@ The routed top (`release-5`, commit `3865e7e`), M2 to M7.
 
 ![Routed partition](runs/fdi_lane_routed.png)
 
-The routed partition (`lane-route-5`).
+The routed partition (`release-6`, commit `25a08e0`), with the scan-enable tree of BUFx8 and smaller.
 
 ## Open items
 
@@ -112,16 +131,18 @@ Each miss stands in `signoff/pending` with its figure.
   leaf and scan-enable nets (8,719 violations at 60% of the first pass). The
   21,383 violations of `top-eco-3` came from what the ECO unrouted, not from
   a full reroute as first read (`runs/record_top_long_nets.rst`, section 1).
-- Utilization at both levels after three attempts each (hold margin, chains
-  stitched by clock leaf, delay cells for hold), and a fourth at the
-  partition (area recovery, 0.14%): the partition 61.12% against at most
-  61%, the top 51.23% against at most 49% (`release-5`; 51.10% in
-  `checks-10`, 50.99% in `checks-9`). At the top, about 3,150 hold cells
-  delay the rx_data inputs, whose budget counts from the rx clock's edge at
-  the port while the partitions' registers take the clock about 117 ps later
-  at FF (`runs/record_closure_hold.rst`), and the repairs after global route
-  add about 750 cells (49,161 placed cells on `top-route-5`, 49,898 on
-  `top-route-7`; `runs/record_top_long_nets.rst`).
+- Utilization at the top after three attempts (hold margin, chains
+  stitched by clock leaf, delay cells for hold) and a fourth (scan-enable
+  trees of BUFx8 and smaller): 50.90% against at most 49% (`release-6`;
+  51.23% in `release-5`). About 3,050 hold cells (`release-5`) delay the
+  rx_data inputs: no register of the top takes rx_clkN, so their budget
+  counts from the rx clock's edge at the port, while the partitions'
+  registers take the clock about 140 ps later at FF
+  (`runs/record_closure_hold.rst`), and the repairs after global route add
+  about 750 cells (`runs/record_top_long_nets.rst`). The partition's
+  utilization, missed in every release up to release 1.0 (61.12%), is
+  inside its band since the scan-enable fix (60.58%, `release-6`).
+- The head (`5f6cf4c` and later) has had no release run; see Status.
 - The project checks of `make signoff` run one after another, since the
   make file is `.NOTPARALLEL`; in `release-5` the top's release run and
   scan shift simulation were therefore also started by hand beside them,

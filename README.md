@@ -53,10 +53,12 @@ After release 1.0 (`runs/record_release.rst`, section 15):
   net when the tree stage stitched the chains again (review finding L19).
   Commit `5f6cf4c` fixes it and checks every chain after stitching; the
   top at `25a08e0` is therefore not signed off.
-- The head has not had a release run. The fix has been run through the
-  top's tree stage (all 32 chains pass the new check) but not on a routed
-  top. The next `make signoff RELEASE=1` rebuilds both levels at the head
-  (about 4 h 45 min here).
+- The head has not had a release run. With the fix, the partition's
+  placement and tree stage and the top's placement repeat `release-6` to
+  the byte, and the top's tree stage stitches all 32 chains and passes the
+  new check; no routed top has been made with it. The next
+  `make signoff RELEASE=1` rebuilds both levels at the head (about
+  4 h 45 min here).
 
 Earlier runs: `release-1` passed both levels' sign-off but missed flat
 timing by 11.5 ps; `release-4` failed the top's slew check on one 207 um

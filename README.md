@@ -73,8 +73,8 @@ them, and the records in `runs/` give the commands.
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`); again in `release-6` with setup +114.5 ps and hold +4.6 ps |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16 | `release-5` |
-| Setup at SS with OCV, partition | 0 ps | +109.3 ps (every mode and corner) | `release-5` |
-| Hold at SS and FF, partition | 0 ps | +3.8 ps (worst of all, shift FF) | `release-5` |
+| Setup at SS with OCV, partition | 0 ps | +114.5 ps (every mode and corner); +109.3 ps in release 1.0 | `release-6`; `release-5` |
+| Hold at SS and FF, partition | 0 ps | +4.6 ps (worst of all, shift FF); +3.8 ps in release 1.0 | `release-6`; `release-5` |
 | Setup, top (every mode and corner) | 0 ps | +22.3 ps (func SS; estimate: SRAM view typical only) | `release-5` |
 | Hold, top, func | 0 ps | +24.2 ps (SS), +7.1 ps (FF) | `release-5` |
 | Hold, top, shift | 0 ps | +24.2 ps (SS), +4.1 ps (FF) in the sign-off; flat +24.2 ps (SS), +4.8 ps (FF) | `release-5` |
@@ -92,7 +92,7 @@ them, and the records in `runs/` give the commands.
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-5` |
 | Channels between partitions | at most 10 um | 5.94 um | `release-5` |
 | SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-5` |
-| Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 35,630 placed | `release-5` |
+| Partition cells | about 23,000 planned, 46,000 ceiling | 35,248 at synthesis, 35,595 placed (35,630 in release 1.0) | `release-6`; `release-5` |
 | Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,918 at synthesis, 49,947 placed | `release-5` |
 | Power (workload, TT) | none | partition 19.4 mW; top 245.2 mW with the four partitions and the SRAMs (estimate) | `release-5` |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-5` |

@@ -71,7 +71,7 @@ release-5-lane,fdi_lane,3865e7e,"make signoff RELEASE=1 from an empty build fold
 release-5,fdi_top,3865e7e,"same run: top routed with 0 violations (53 min on 14 threads), no pin over the slew limit and no swap; SIGNOFF PASS fdi_top (29, recording run) and under the release bars (30, record 16 of 16); project checks pass except utilization",+22.3,0,+4.1 (shift FF),0,pass,"7,866.2",51.23%
 release-6-lane,fdi_lane,25a08e0,"make signoff RELEASE=1 from an empty build folder in a fresh clone, scan-enable tree of BUFx8 and smaller: SIGNOFF PASS fdi_lane (27) and under the release bars (28, record 16 of 16); utilization inside its band",+114.5,0,+4.6,0,pass,"5,035",60.58%
 release-6,fdi_top,25a08e0,"same run: top routed with 0 violations (57 min on 14 threads), 7 swaps took setup from -13.4 to +10.2 ps and hold from -5.8 to +5.8 ps; stopped at the hand-off views' SDC check on a cut scan chain (scan_in[8], review finding L19); sign-off not run",+10.2 (final stage),-,+5.8 (final stage),0,0 (router),"7,985.1 (with taps)",50.90%
-release-6-stitch,fdi_top,5f6cf4c,"tree stage on the placed top of release-6 with the stitching fix and the chain check: 32 chains, 10,164 flops, check passed; later stages not run to the end",-,-,-,-,-,-,-
+release-6-stitch,fdi_top,5f6cf4c,"tree stage on the placed top of release-6 with the stitching fix and the chain check (32 chains, 10,164 flops, check passed), then global route in three sessions: 0 slew violations, shift hold +7.5 ps on the fresh route, no stale pin; detailed route not finished at landing",+4.6 (global route),0,+8.0 (global route),0,-,-,50.0% (global route estimate)
 release-6-stitch-old,fdi_top,5f6cf4c,"the same with the check but the old stitching order: stopped with FLW-1018 on chain 8 (the check seen to fail on the fault)",-,-,-,-,-,-,-
 release-6-lane-stitch,fdi_lane,5f6cf4c,"placement and tree stage with the stitching fix and the chain check: the same databases as release-6 (SHA-1), check passed at both stitchings",-,-,-,-,-,-,-
 release-6-place-stitch,fdi_top,5f6cf4c,"placement with the stitching fix and the chain check: the same database as release-6 (SHA-1), check passed",-,-,-,-,-,-,-

@@ -56,7 +56,9 @@ After release 1.0 (`runs/record_release.rst`, section 15):
 - The head has not had a release run. With the fix, the partition's
   placement and tree stage and the top's placement repeat `release-6` to
   the byte, and the top's tree stage stitches all 32 chains and passes the
-  new check; no routed top has been made with it. The next
+  new check. Through global route that trial (`release-6-stitch`) reads
+  setup +4.6 ps, hold +8.0 ps and no slew violation; no routed top has
+  been made with the fix. The next
   `make signoff RELEASE=1` rebuilds both levels at the head (about
   4 h 45 min here).
 

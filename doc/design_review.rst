@@ -489,3 +489,22 @@ test or run that covers it.
        order: FLW-1018 on chain 8 (``runs/record_release.rst``,
        section 15). Release 1.0 holds no such pin. Not yet shown on a
        routed top
+   * - L20
+     - The top's routed utilization read 50.9% to 51.2% in every release
+       against at most 49%. Its clock tree held 1,219 leaf buffers of 6 to
+       10 registers each and 1,045 dummy loads (``release-6``), because
+       the tree builder clusters by its sink buffer's capacitance limit
+       unless a cluster size is given. The SRAMs' 1,024 wmask_in pins,
+       tied high, had a tie cell each, and each rx_data port had a port
+       buffer 5.2 um from the partition pin, ahead of its delay cells.
+     - medium
+     - The top's tree builder takes clusters of up to 30 registers within
+       50 um and no dummy loads, one tie cell drives each group of 16
+       wmask_in pins, and the rx_data ports have no port buffer.
+     - Trial ``top-tree-1`` (clusters and ties): 337 leaf buffers, 34
+       dummy loads, 4,852 delay cells against 5,673, utilization 49.17%
+       at global route against 50.90%. Trial ``top-tree-4`` (all four
+       changes): 48.92% at global route, setup -3.4 ps on the long
+       scan-input net of review finding L13, hold +8.0 ps, shift hold
+       +10.0 ps (``runs/record_top_clock_tree.rst``). Not yet routed or
+       signed off

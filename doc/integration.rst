@@ -401,8 +401,13 @@ After release 1.0 the scan-enable trees of both levels are built from
 BUFx8 and smaller. In run release-6 the partition's routed utilization is
 60.58%, inside its band, with SIGNOFF PASS under the release bars, and the
 top's 50.90%. That run's top has a cut scan chain from a fault of the
-chain stitching, fixed since, so the views above stay those of release-5
-until a release run at the head (the README's status).
+chain stitching, fixed since. Run release-7 at the fixed commit repeated
+the partition, but its top missed shift hold on rx_data inputs by up to
+6.5 ps and read 50.88%, so the views above stay those of release-5 until
+a release run at the head passes (the README's status). The head's top
+also builds its clock tree from larger leaves and leaves the rx_data
+ports unbuffered (review finding L20), which a release run has not yet
+covered.
 
 The hand-off carries one RC corner, the only one that the flow extracts.
 

@@ -433,7 +433,7 @@ regions of the top are listed below, in die coordinates.
 ==================  ====================  ==============================================================
 Region              x (um)                Contents
 ==================  ====================  ==============================================================
-West strip          0 to 5.184            port and rx_data hold buffers, the four rx clock muxes
+West strip          0 to 5.184            port buffers, rx_data delay cells, the four rx clock muxes
 Partition column    5.184 to 132.192      four partitions of 127.008 x 67.5 um, R0, on a 73.44 um pitch
 Write channel       132.192 to 141.968    deskew write control, hold buffers for column A, core_clk
                                           trunk
@@ -492,6 +492,9 @@ placed 0.144 um above the partition's south edge, which puts the SRAM pins on
 M4 tracks. The banks are ranked by the mean height of the 64 ``lane_data``
 pins that feed them, and the two highest take the upper slots, so each SRAM
 sits level with its own write bus and the bus runs straight east.
+
+The SRAMs write whole words, so their ``wmask_in`` pins are tied high, one
+tie cell to each group of 16 pins.
 
 Column A (R0) faces its pins west to the write channel, which is 9.776 um
 wide. Column B is mirrored (MY), so its pins face east to the top logic, and
@@ -638,6 +641,10 @@ south  x = 135.468 to 158.468       ``scan_in`` and ``scan_out`` 32 to 95 (parti
 south  x = 159.968 to 204.496       ``scan_in`` and ``scan_out`` 0 to 31 (top chains)
 =====  ===========================  ===============================================================
 
+Every input and output of the top gets a port buffer beside its pin, except
+``rx_dataN``. Each of those nets runs 5.2 um to its partition pin, and the
+delay cells that its hold needs start at the port.
+
 7 Clock trees and power grid
 ============================
 
@@ -652,7 +659,11 @@ clock gates are swapped to LVT before the tree is built.
 At the top, core_clk enters on the north edge above the write channel, and
 its tree runs south along the write channel to each partition's ``core_clk``
 pin, the SRAMs and the top's registers. The partition pins and the 24 clock
-gates hang on a macro tree and the registers on a register tree. The tree
+gates hang on a macro tree and the registers on a register tree, whose
+leaves take up to 30 registers within 50 um, with no dummy loads. Left to
+size its clusters by its sink buffer's capacitance, the tree builder made
+leaves of 6 to 10 registers and balanced them with about 1,000 dummy loads,
+1.5 points of the top's utilization (review finding L20). The tree
 builder balances a partition pin against the longest clock tree path of its
 view, falling edge included, which leaves the partition's registers ahead of
 the top's. Buffers (BUFx4) are therefore added ahead of each partition's

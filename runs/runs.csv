@@ -75,3 +75,10 @@ release-6-stitch,fdi_top,5f6cf4c,"tree stage on the placed top of release-6 with
 release-6-stitch-old,fdi_top,5f6cf4c,"the same with the check but the old stitching order: stopped with FLW-1018 on chain 8 (the check seen to fail on the fault)",-,-,-,-,-,-,-
 release-6-lane-stitch,fdi_lane,5f6cf4c,"placement and tree stage with the stitching fix and the chain check: the same databases as release-6 (SHA-1), check passed at both stitchings",-,-,-,-,-,-,-
 release-6-place-stitch,fdi_top,5f6cf4c,"placement with the stitching fix and the chain check: the same database as release-6 (SHA-1), check passed",-,-,-,-,-,-,-
+release-7-lane,fdi_lane,6735fa1,"make signoff RELEASE=1 from an empty build folder in a fresh clone: the partition repeats release-6, SIGNOFF PASS fdi_lane (27) and under the release bars (28)",+114.5,0,+4.6,0,pass,"5,035",60.58%
+release-7,fdi_top,6735fa1,"same run: routed with 0 violations (44 min on 14 threads), 6 swaps; SIGNOFF FAIL fdi_top on slack alone (hold in shift at TT -6.5 ps and FF -4.3 ps, rx_data3[109] into u_lane3, 7 endpoints); flat shift hold -7.7 ps, flat core_clk skew 100.7 ps and utilization fail",+17.6,0,-6.5 (shift TT),0,pass,"7,779.1",50.88%
+top-tree-1,fdi_top,6735fa1,"trial on the partition views of release-6: tree clusters of up to 30 registers within 50 um, one tie cell for 16 wmask_in pins; through global route",+4.8 (global route),0,+5.6 (global route),0,-,"7,561.8 (with taps)",49.17% (global route)
+top-tree-2,fdi_top,6735fa1,"top-tree-1 with dummy loads barred; stopped after the tree stage",+1.3 (tree stage),0,+7.7 (tree stage FF),-,-,"7,414.5 (with taps)",48.57% (tree stage)
+top-tree-3,fdi_top,6735fa1,"top-tree-1 with the SRAM clock feeds aimed 35 ps ahead of the registers' mean: SRAM pins spread over 136.5 ps at SS; not kept",+6.8 (global route),0,+2.1 (global route),0,-,"7,543.9 (with taps)",49.10% (global route)
+lane-tree-1,fdi_lane,6735fa1,"trial of the same tree clusters in the partition, through its views: 58.2% at the tree stage, but rx_data hold arcs of the fast view 12 ps larger on average; not kept",+107.5 (tree stage),0,+21.3 (tree stage),-,-,"4,862 (tree stage)",58.2% (tree stage)
+top-tree-4,fdi_top,6735fa1,"top-tree-2 with the 1,024 rx_data port buffers removed before the placement repair (the head's flow); through global route, 0 overflow; a first attempt that removed every buffer (4,136) was stopped by the chain check (FLW-1019)",-3.4 (global route),-,+8.0 (global route),0,-,"7,500.1 (with taps)",48.92% (global route)

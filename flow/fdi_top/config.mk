@@ -121,9 +121,19 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # because cts.tcl puts one on every clock net once timing is repaired. The
 # partitions' views carry their own insertion, which the tree builder
 # balances the register tree against.
+#
+# Left to itself, the tree builder clusters the registers by its sink
+# buffer's capacitance limit: 455 leaves of 6 to 10 registers for the
+# register tree, balanced by 1,045 dummy loads (release-6). Clusters of up
+# to 30 registers within 50 um took 150 leaves, about 1.5 points of utilization
+# less at the tree stage, and no worse timing (top-tree-1). The dummy loads
+# left then balance little (register skew 80.2 ps against 80.3 ps at SS
+# without them, top-tree-2), so they are barred.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
+                  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+                  -dont_use_dummy_load
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_setup.tcl

@@ -108,6 +108,41 @@ foreach south $lane_south {
 }
 
 # -----------------------------------------------------------------------------
+# Write-mask ties
+# -----------------------------------------------------------------------------
+
+# Every SRAM writes whole words, so its wmask_in pins are tied high. The
+# flow's tie repair gives each pin a tie cell of its own (1,024 at this
+# level). One tie cell now drives each group of 16 pins.
+set tie_group 16
+set merged 0
+foreach sram $srams {
+  set group_net ""
+  for {set bit 0} {$bit < 64} {incr bit} {
+    set iterm [$sram findITerm "wmask_in\[$bit\]"]
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 1030 "[$sram getName]/wmask_in\[$bit\] is not driven by a tie cell."
+    }
+    if {$bit % $tie_group == 0} {
+      set group_net $net
+      continue
+    }
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      utl::error FLW 1031 "The tie net of [$sram getName]/wmask_in\[$bit\] has other loads."
+    }
+    set tie [$driver getInst]
+    $iterm disconnect
+    $iterm connect $group_net
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr merged
+  }
+}
+utl::info FLW 1032 "$merged write-mask tie cells removed, one left for every $tie_group pins."
+
+# -----------------------------------------------------------------------------
 # Scan flops
 # -----------------------------------------------------------------------------
 

@@ -39,7 +39,7 @@ utilization missed its band at both levels (61.12% and 51.23%), which
 was the only failing target of `make signoff RELEASE=1` (exit status 2
 after 4 h 44 min).
 
-After release 1.0 (`runs/record_release.rst`, section 15):
+After release 1.0 (`runs/record_release.rst`, sections 15 and 16):
 
 - Commit `25a08e0` builds the scan-enable trees from BUFx8 and smaller
   (review finding L18). Its release run `release-6` gave the partition
@@ -53,14 +53,27 @@ After release 1.0 (`runs/record_release.rst`, section 15):
   net when the tree stage stitched the chains again (review finding L19).
   Commit `5f6cf4c` fixes it and checks every chain after stitching; the
   top at `25a08e0` is therefore not signed off.
-- The head has not had a release run. With the fix, the partition's
-  placement and tree stage and the top's placement repeat `release-6` to
-  the byte, and the top's tree stage stitches all 32 chains and passes the
-  new check. Through global route that trial (`release-6-stitch`) reads
-  setup +4.6 ps, hold +8.0 ps and no slew violation; no routed top has
-  been made with the fix. The next
-  `make signoff RELEASE=1` rebuilds both levels at the head (about
-  4 h 45 min here).
+- Release run `release-7` at commit `6735fa1`, which holds both fixes
+  (section 16): the partition repeated `release-6` (`SIGNOFF PASS fdi_lane`,
+  27 and 28 checks, utilization 60.58%). The top stitched and checked all
+  32 chains, routed with no violation, and passed every sign-off check but
+  slack: `SIGNOFF FAIL fdi_top` on hold in shift mode at TT (-6.5 ps) and
+  FF (-4.3 ps), 7 endpoints from `rx_data3[109]` and its neighbours into
+  `u_lane3`. The flow repairs shift hold at SS and FF on global-route
+  parasitics with 10 ps of margin, and detailed routing took those paths
+  below it. Flat timing in shift (-7.7 ps at SS, -6.2 ps at FF), the flat
+  core_clk skew (100.7 ps against 100 ps) and utilization (50.88%) fail
+  too, so release 1.0 stays the signed-off release.
+- The top's clock tree had leaves of 6 to 10 registers and 1,045 dummy
+  loads, because the tree builder clusters by its sink buffer's
+  capacitance limit unless a size is given (review finding L20). The
+  head's flow takes clusters of up to 30 registers within 50 um with no
+  dummy loads, one tie cell for 16 SRAM write-mask pins, and no port
+  buffers on the rx_data inputs, whose delay cells start at the port. In
+  trial `top-tree-4` this took the top from 50.90% to 48.92% at global
+  route, with setup -3.4 ps (the scan-input net of review finding L13,
+  which the final swaps repair) and hold +8.0 ps there. No routed top has
+  been made with it (`runs/record_top_clock_tree.rst`).
 
 Earlier runs: `release-1` passed both levels' sign-off but missed flat
 timing by 11.5 ps; `release-4` failed the top's slew check on one 207 um
@@ -73,8 +86,8 @@ them, and the records in `runs/` give the commands.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`); again in `release-6` with setup +114.5 ps and hold +4.6 ps |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16 | `release-5` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`); again in `release-6` and `release-7` with setup +114.5 ps and hold +4.6 ps |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16. At the head's commit `6735fa1`: SIGNOFF FAIL on shift hold alone (-6.5 ps at TT) | `release-5`; `release-7` |
 | Setup at SS with OCV, partition | 0 ps | +114.5 ps (every mode and corner); +109.3 ps in release 1.0 | `release-6`; `release-5` |
 | Hold at SS and FF, partition | 0 ps | +4.6 ps (worst of all, shift FF); +3.8 ps in release 1.0 | `release-6`; `release-5` |
 | Setup, top (every mode and corner) | 0 ps | +22.3 ps (func SS; estimate: SRAM view typical only) | `release-5` |
@@ -90,7 +103,7 @@ them, and the records in `runs/` give the commands.
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-5` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.255% (VDD), 1.642% (VSS), estimate (SRAM power from Liberty) | `release-5` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-5` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 50.90% (missed, listed). Release 1.0: 61.12% and 51.23% | `release-6` (`25a08e0`); `release-5` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 50.88% (missed, listed; 48.92% at global route in trial `top-tree-4` at the head's flow). Release 1.0: 61.12% and 51.23% | `release-7` (`6735fa1`); `release-5` |
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-5` |
 | Channels between partitions | at most 10 um | 5.94 um | `release-5` |
 | SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-5` |
@@ -137,16 +150,20 @@ Each miss stands in `signoff/pending` with its figure.
   a full reroute as first read (`runs/record_top_long_nets.rst`, section 1).
 - Utilization at the top after three attempts (hold margin, chains
   stitched by clock leaf, delay cells for hold) and a fourth (scan-enable
-  trees of BUFx8 and smaller): 50.90% against at most 49% (`release-6`;
-  51.23% in `release-5`). About 3,050 hold cells (`release-5`) delay the
-  rx_data inputs: no register of the top takes rx_clkN, so their budget
-  counts from the rx clock's edge at the port, while the partitions'
-  registers take the clock about 140 ps later at FF
-  (`runs/record_closure_hold.rst`), and the repairs after global route add
-  about 750 cells (`runs/record_top_long_nets.rst`). The partition's
-  utilization, missed in every release up to release 1.0 (61.12%), is
-  inside its band since the scan-enable fix (60.58%, `release-6`).
-- The head (`5f6cf4c` and later) has had no release run; see Status.
+  trees of BUFx8 and smaller): 50.88% against at most 49% (`release-7`;
+  50.90% in `release-6`, 51.23% in `release-5`). A fifth, the tree's
+  leaf clusters, shared write-mask ties and no rx_data port buffers, reads
+  48.92% at global route (`top-tree-4`) and is in the head's flow, not yet
+  routed. About 3,050 delay cells delay the rx_data inputs: no register of the top takes
+  rx_clkN, so their budget counts from the rx clock's edge at the port,
+  while the partitions' registers take the clock about 140 ps later at FF
+  (`runs/record_closure_hold.rst`). The partition's utilization is inside
+  its band since the scan-enable fix (60.58%, `release-6` and `release-7`).
+- The top's hold in shift mode at TT and FF (`release-7`, 7 endpoints on
+  rx_data inputs, worst -6.5 ps), flat shift hold (-7.7 ps) and the flat
+  core_clk skew (100.7 ps): the flow times shift hold at SS and FF only,
+  on global-route parasitics, and has no repair after detailed routing
+  for shift mode.
 - The project checks of `make signoff` run one after another, since the
   make file is `.NOTPARALLEL`; in `release-5` the top's release run and
   scan shift simulation were therefore also started by hand beside them,

@@ -258,8 +258,13 @@ proc vt_swap::worst_paths {min_max floor} {
 }
 
 # Worst slack at an endpoint pin, in ps
+# An endpoint is a pin or, for a scan output, a port
 proc vt_swap::endpoint_slack {pin_name min_max} {
-  set paths [find_timing_paths -path_delay $min_max -to [get_pins $pin_name] -group_path_count 1]
+  set endpoint [get_pins -quiet $pin_name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports $pin_name]
+  }
+  set paths [find_timing_paths -path_delay $min_max -to $endpoint -group_path_count 1]
   if {![llength $paths]} {
     return 1e30
   }

@@ -506,5 +506,7 @@ test or run that covers it.
        at global route against 50.90%. Trial ``top-tree-4`` (all four
        changes): 48.92% at global route, setup -3.4 ps on the long
        scan-input net of review finding L13, hold +8.0 ps, shift hold
-       +10.0 ps (``runs/record_top_clock_tree.rst``). Not yet routed or
+       +10.0 ps. Routed (``top-tree-4-route``): 0 router violations,
+       48.92% (utilization check passed), setup +10.8 ps and hold +7.4 ps
+       after three swaps (``runs/record_top_clock_tree.rst``). Not yet
        signed off

@@ -166,14 +166,38 @@ The worst setup path at global route is ``scan_in[46]`` into ``u_lane0``,
 the long scan-input net over the partition column that the final stage's
 swaps repair (review finding L13; -2.3 ps at this point in ``release-6``).
 
+The trial went on through detailed routing and the final stage in its own
+build folder (``top-tree-4-route``). Detailed routing ended with no
+violation after 35 minutes on 14 threads. The final stage's swaps first
+stopped with STA-0511: ``vt_swap.tcl`` looked an endpoint up as a pin, and
+this endpoint was the port ``scan_out[44]``. With ports looked up as well
+(commit ``f82f827``) the step read and repaired:
+
+.. code-block:: text
+
+   [INFO FLW-0990] Before the swaps: 0 slew violations; setup -11.1 ps, hold 7.4 ps.
+   [INFO FLW-1001] Setup cell wire16524: BUFx12_ASAP7_75t_R to BUFx12_ASAP7_75t_L (u_lane0/scan_in[14] -11.1 to 3.9 ps, ...)
+   [INFO FLW-1001] Setup cell lane_feed_416435: BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_L (u_lane0/scan_in[14] -11.1 to 20.1 ps, ...)
+   [INFO FLW-1001] Setup cell place9081: BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_L (scan_out[44] -5.5 to 26.9 ps, ...)
+   [INFO FLW-0998] After 3 swaps: 0 pins over the design's 320 ps slew limit; setup 10.8 ps, hold 7.4 ps.
+   UTIL RESULT fdi_top utilization 48.92 target 46.0 band 3.0 cells 7500.1 srams 4494.3 core 58812.0 partitions 34292.2
+   UTIL PASS: fdi_top                                   (scripts/utilization.tcl on the routed database)
+
+The GDS merge then failed, because the trial's build folder held the
+partition's views but not its GDS. Copying the GDS in changed the stage
+inputs, and the make file started the top again from synthesis; that run
+was stopped, and the trial has no GDS. The sign-off command did not run on
+it, and neither flat timing nor the clock-tree check did.
+
 5 Open
 ======
 
 The head's flow holds the changes of ``top-tree-4``: tree clusters of up to
 30 registers within 50 um, no dummy loads, shared write-mask ties and no
-rx_data port buffers. It reads 48.92% at global route, inside the band by
-0.08 points. None of these trials was routed or signed off, and how the
-rx_data changes bear on the shift-mode hold that ``release-7`` missed on
-those inputs is not known (``runs/record_release.rst``, section 16). About
-3,050 delay cells remain on the rx_data inputs, whose budget counts from
-the rx clock's edge at the port (``runs/record_closure_hold.rst``).
+rx_data port buffers. Its routed top reads 48.92%, inside the band by 0.08
+points, with the flow's own setup +10.8 ps and hold +7.4 ps in functional
+mode after the swaps. It has had no sign-off and no release run, and how
+the rx_data changes bear on the shift-mode hold that ``release-7`` missed
+on those inputs is not known (``runs/record_release.rst``, section 16).
+About 3,050 delay cells remain on the rx_data inputs, whose budget counts
+from the rx clock's edge at the port (``runs/record_closure_hold.rst``).

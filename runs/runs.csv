@@ -82,3 +82,4 @@ top-tree-2,fdi_top,6735fa1,"top-tree-1 with dummy loads barred; stopped after th
 top-tree-3,fdi_top,6735fa1,"top-tree-1 with the SRAM clock feeds aimed 35 ps ahead of the registers' mean: SRAM pins spread over 136.5 ps at SS; not kept",+6.8 (global route),0,+2.1 (global route),0,-,"7,543.9 (with taps)",49.10% (global route)
 lane-tree-1,fdi_lane,6735fa1,"trial of the same tree clusters in the partition, through its views: 58.2% at the tree stage, but rx_data hold arcs of the fast view 12 ps larger on average; not kept",+107.5 (tree stage),0,+21.3 (tree stage),-,-,"4,862 (tree stage)",58.2% (tree stage)
 top-tree-4,fdi_top,6735fa1,"top-tree-2 with the 1,024 rx_data port buffers removed before the placement repair (the head's flow); through global route, 0 overflow; a first attempt that removed every buffer (4,136) was stopped by the chain check (FLW-1019)",-3.4 (global route),-,+8.0 (global route),0,-,"7,500.1 (with taps)",48.92% (global route)
+top-tree-4-route,fdi_top,f82f827,"top-tree-4 through detailed route (0 violations, 35 min on 14 threads) and the final-stage swaps (3 swaps, with the port lookup of f82f827); GDS merge failed for want of the partition GDS in the trial folder; not signed off",+10.8 (final-stage swaps),-,+7.4 (final-stage swaps),0,0 (router),"7,500.1 (with taps)",48.92%

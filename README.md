@@ -70,10 +70,11 @@ After release 1.0 (`runs/record_release.rst`, sections 15 and 16):
   head's flow takes clusters of up to 30 registers within 50 um with no
   dummy loads, one tie cell for 16 SRAM write-mask pins, and no port
   buffers on the rx_data inputs, whose delay cells start at the port. In
-  trial `top-tree-4` this took the top from 50.90% to 48.92% at global
-  route, with setup -3.4 ps (the scan-input net of review finding L13,
-  which the final swaps repair) and hold +8.0 ps there. No routed top has
-  been made with it (`runs/record_top_clock_tree.rst`).
+  trial `top-tree-4` this took the top from 50.90% to 48.92%, inside its
+  band, at global route and on the routed layout (0 router violations;
+  setup +10.8 ps and hold +7.4 ps after the final stage's three swaps,
+  whose port lookup commit `f82f827` fixed). That layout has had no
+  sign-off run and no GDS (`runs/record_top_clock_tree.rst`).
 
 Earlier runs: `release-1` passed both levels' sign-off but missed flat
 timing by 11.5 ps; `release-4` failed the top's slew check on one 207 um
@@ -103,7 +104,7 @@ them, and the records in `runs/` give the commands.
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-5` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.255% (VDD), 1.642% (VSS), estimate (SRAM power from Liberty) | `release-5` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-5` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 50.88% (missed, listed; 48.92% at global route in trial `top-tree-4` at the head's flow). Release 1.0: 61.12% and 51.23% | `release-7` (`6735fa1`); `release-5` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 50.88% (missed, listed; 48.92% routed in trial `top-tree-4-route` at the head's flow, not signed off). Release 1.0: 61.12% and 51.23% | `release-7` (`6735fa1`); `release-5` |
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-5` |
 | Channels between partitions | at most 10 um | 5.94 um | `release-5` |
 | SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-5` |
@@ -153,8 +154,8 @@ Each miss stands in `signoff/pending` with its figure.
   trees of BUFx8 and smaller): 50.88% against at most 49% (`release-7`;
   50.90% in `release-6`, 51.23% in `release-5`). A fifth, the tree's
   leaf clusters, shared write-mask ties and no rx_data port buffers, reads
-  48.92% at global route (`top-tree-4`) and is in the head's flow, not yet
-  routed. About 3,050 delay cells delay the rx_data inputs: no register of the top takes
+  48.92% on its routed trial layout (`top-tree-4-route`) and is in the
+  head's flow, not yet signed off or released. About 3,050 delay cells delay the rx_data inputs: no register of the top takes
   rx_clkN, so their budget counts from the rx clock's edge at the port,
   while the partitions' registers take the clock about 140 ps later at FF
   (`runs/record_closure_hold.rst`). The partition's utilization is inside

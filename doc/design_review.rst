@@ -508,5 +508,29 @@ test or run that covers it.
        scan-input net of review finding L13, hold +8.0 ps, shift hold
        +10.0 ps. Routed (``top-tree-4-route``): 0 router violations,
        48.92% (utilization check passed), setup +10.8 ps and hold +7.4 ps
-       after three swaps (``runs/record_top_clock_tree.rst``). Not yet
-       signed off
+       after three swaps (``runs/record_top_clock_tree.rst``). Release run
+       ``release-8`` at ``70b070e`` repeats these figures from an empty
+       build folder and passes the utilization check with 48.92%
+       (``runs/record_release.rst``, section 17); its top is not signed
+       off (finding L21)
+   * - L21
+     - With leaves of up to 30 registers, the top's clock slew at TT read
+       82.8 ps against the specification's 60 ps at 55 of 10,172 register
+       clock pins, on 8 leaf nets of 30 registers (``release-8``). The
+       leaf BUFx8 drives its net at 36 to 41 ps. The rest is the wire:
+       the worst net is routed with 40.6 um of M2, 35.5 um of M3 and
+       8.4 um of M4, although global route gives clock nets M4 to M7,
+       while the tree stage times clock wires as M5 (``cts_setup.tcl``)
+       and so does not see the slew. No session of the flow holds clock
+       pins to 60 ps, and none reads the TT corner.
+     - medium
+     - Open. A larger leaf driver does not fix it: in place of the BUFx8,
+       a BUFx12 reads 77.7 ps, a BUFx16f 74.9 ps on the worst net (probe
+       on the routed database, parasitics unchanged). Leaves of 16
+       registers read at most 30.7 ps. Leaves of up to 20 registers (trial
+       ``top-leaf-20``) took the worst leaf slew at TT on global-route
+       parasitics from 74.6 ps to 64.3 ps (one leaf over 50 ps against
+       43), but the top's utilization at global route from 48.92% to
+       49.14%, over its band. The fix has to act on the few leaves whose
+       routed wire is long, or on the layers their wires take.
+     - ``release-8`` (the miss, ``runs/record_release.rst``, section 17)

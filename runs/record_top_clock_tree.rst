@@ -201,3 +201,12 @@ the rx_data changes bear on the shift-mode hold that ``release-7`` missed
 on those inputs is not known (``runs/record_release.rst``, section 16).
 About 3,050 delay cells remain on the rx_data inputs, whose budget counts
 from the rx clock's edge at the port (``runs/record_closure_hold.rst``).
+
+Release run ``release-8`` (``runs/record_release.rst``, section 17) built
+the head's flow from an empty folder and repeated ``top-tree-4-route``
+message for message: utilization 48.92% (check passed), flat core_clk
+skew 90.5 ps. Its sign-off found what these trials did not look at: with
+leaves of 30 registers, clock slew at TT reads 82.8 ps against 60 ps at 55
+pins on 8 leaves (review finding L21). Trial ``top-leaf-20``, leaves of up
+to 20 registers, read the worst leaf at 64.3 ps at TT on global-route
+parasitics, but 49.14% utilization at global route, and was not kept.

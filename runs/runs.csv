@@ -83,3 +83,6 @@ top-tree-3,fdi_top,6735fa1,"top-tree-1 with the SRAM clock feeds aimed 35 ps ahe
 lane-tree-1,fdi_lane,6735fa1,"trial of the same tree clusters in the partition, through its views: 58.2% at the tree stage, but rx_data hold arcs of the fast view 12 ps larger on average; not kept",+107.5 (tree stage),0,+21.3 (tree stage),-,-,"4,862 (tree stage)",58.2% (tree stage)
 top-tree-4,fdi_top,6735fa1,"top-tree-2 with the 1,024 rx_data port buffers removed before the placement repair (the head's flow); through global route, 0 overflow; a first attempt that removed every buffer (4,136) was stopped by the chain check (FLW-1019)",-3.4 (global route),-,+8.0 (global route),0,-,"7,500.1 (with taps)",48.92% (global route)
 top-tree-4-route,fdi_top,f82f827,"top-tree-4 through detailed route (0 violations, 35 min on 14 threads) and the final-stage swaps (3 swaps, with the port lookup of f82f827); GDS merge failed for want of the partition GDS in the trial folder; not signed off",+10.8 (final-stage swaps),-,+7.4 (final-stage swaps),0,0 (router),"7,500.1 (with taps)",48.92%
+release-8-lane,fdi_lane,70b070e,"make signoff RELEASE=1 from an empty build folder in a fresh clone: the partition repeats release-6 and release-7, SIGNOFF PASS fdi_lane (27) and under the release bars (28)",+114.5,0,+4.6,0,pass,"5,035",60.58%
+release-8,fdi_top,70b070e,"same run, the head's tree clusters: routed with 0 violations (44 min on 14 threads), 3 swaps; shift hold passes at every corner; SIGNOFF FAIL fdi_top on clocks (clock slew 82.8 ps against 60 ps at TT, 55 pins on 8 leaves of 30 registers) and on the stale pending row of shift hold; every project check passes (flat timing, skew 90.5 ps, utilization 48.92%)",+14.6,0,+7.45,0,pass,"7,298.1",48.92%
+top-leaf-20,fdi_top,70b070e,"the head's flow with tree leaves of up to 20 registers, rebuilt from synthesis on a copy of release-8's partition; through global route: worst leaf clock slew at TT on global-route parasitics 64.3 ps (74.6 ps for release-8), utilization over the band; not kept",+26.8 (global route),-,+8.0 (global route),-,-,"7,555.0 (with taps)",49.14% (global route)

@@ -69,12 +69,20 @@ After release 1.0 (`runs/record_release.rst`, sections 15 and 16):
   capacitance limit unless a size is given (review finding L20). The
   head's flow takes clusters of up to 30 registers within 50 um with no
   dummy loads, one tie cell for 16 SRAM write-mask pins, and no port
-  buffers on the rx_data inputs, whose delay cells start at the port. In
-  trial `top-tree-4` this took the top from 50.90% to 48.92%, inside its
-  band, at global route and on the routed layout (0 router violations;
-  setup +10.8 ps and hold +7.4 ps after the final stage's three swaps,
-  whose port lookup commit `f82f827` fixed). That layout has had no
-  sign-off run and no GDS (`runs/record_top_clock_tree.rst`).
+  buffers on the rx_data inputs, whose delay cells start at the port
+  (`runs/record_top_clock_tree.rst`).
+- Release run `release-8` at the head's commit `70b070e` (section 17),
+  from an empty build folder: the partition repeated `release-6`
+  (`SIGNOFF PASS fdi_lane`, 27 and 28 checks). The top routed with no
+  violation and passed every timing item of the sign-off (setup +14.6 ps,
+  hold +7.45 ps at FF in both modes, shift hold included) and every
+  project check: utilization 48.92%, inside its band for the first time in
+  a release run, flat core_clk skew 90.5 ps, flat timing in both modes.
+  It failed the sign-off on clock slew at TT: 82.8 ps against 60 ps at 55
+  register clock pins on 8 tree leaves of 30 registers whose wires run on
+  M2 and M3 (review finding L21), and on the pending row of `release-7`'s
+  shift hold, which nothing failed under any more. So `SIGNOFF FAIL
+  fdi_top`, and release 1.0 stays the signed-off release.
 
 Earlier runs: `release-1` passed both levels' sign-off but missed flat
 timing by 11.5 ps; `release-4` failed the top's slew check on one 207 um
@@ -87,16 +95,17 @@ them, and the records in `runs/` give the commands.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`); again in `release-6` and `release-7` with setup +114.5 ps and hold +4.6 ps |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16. At the head's commit `6735fa1`: SIGNOFF FAIL on shift hold alone (-6.5 ps at TT) | `release-5`; `release-7` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (same figures since `release-1`); again in `release-6`, `release-7` and `release-8` with setup +114.5 ps and hold +4.6 ps |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16. At the head's commit `70b070e`: SIGNOFF FAIL on clock slew at TT (82.8 ps against 60 ps, 55 pins) and a stale pending row; every timing item passes | `release-5`; `release-8` |
 | Setup at SS with OCV, partition | 0 ps | +114.5 ps (every mode and corner); +109.3 ps in release 1.0 | `release-6`; `release-5` |
 | Hold at SS and FF, partition | 0 ps | +4.6 ps (worst of all, shift FF); +3.8 ps in release 1.0 | `release-6`; `release-5` |
 | Setup, top (every mode and corner) | 0 ps | +22.3 ps (func SS; estimate: SRAM view typical only) | `release-5` |
 | Hold, top, func | 0 ps | +24.2 ps (SS), +7.1 ps (FF) | `release-5` |
-| Hold, top, shift | 0 ps | +24.2 ps (SS), +4.1 ps (FF) in the sign-off; flat +24.2 ps (SS), +4.8 ps (FF) | `release-5` |
+| Hold, top, shift | 0 ps | +24.2 ps (SS), +4.1 ps (FF) in the sign-off; flat +24.2 ps (SS), +4.8 ps (FF). At the head: +16.4 ps (SS), +13.2 ps (TT), +7.45 ps (FF); flat +16.4 ps (SS), +7.4 ps (FF) | `release-5`; `release-8` |
 | Port skew, top | 50 ps func, 250 ps shift | 21.7 ps (core_clk, SS) and 21.6 ps (scan_clk, SS) | `release-5` |
 | Slew, top | 320 ps | 304 ps worst (`place9598/A`, SS), no pin over | `release-5` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 578.7 ps and 87.4 ps (SS), 355.9 ps and 63.7 ps (FF) | `release-5` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 578.7 ps and 87.4 ps (SS), 355.9 ps and 63.7 ps (FF). At the head: 564.6 ps and 90.5 ps (SS), 349.0 ps and 70.1 ps (FF) | `release-5`; `release-8` |
+| Clock slew at register pins, top | 60 ps at TT | passed in release 1.0. At the head: 82.8 ps, 55 of 10,172 pins over (missed, listed) | `release-5`; `release-8` |
 | rx_clk insertion and skew, flat | 350 ps, 80 ps | 238.3 ps and 19.5 ps (SS), 140.0 ps and 13.4 ps (FF), worst of the four | `release-5` |
 | Gray-bus spread and delay | 150 ps, 700 ps | 47.3 ps and 87.3 ps (SS), 24.5 ps and 44.3 ps (FF) on every partition copy | `release-5` |
 | Flat timing across the hierarchy | 0 ps | func: setup +34.1 ps, hold +24.2 ps (SS), setup +256.7 ps, hold +6.8 ps (FF); shift: setup +161.6 ps, hold +24.2 ps (SS), setup +422.1 ps, hold +4.8 ps (FF) | `release-5` (`release-1`: setup -11.5 ps) |
@@ -104,7 +113,7 @@ them, and the records in `runs/` give the commands.
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-5` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.248% (VDD), 0.222% (VSS); top 2.255% (VDD), 1.642% (VSS), estimate (SRAM power from Liberty) | `release-5` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-5` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 50.88% (missed, listed; 48.92% routed in trial `top-tree-4-route` at the head's flow, not signed off). Release 1.0: 61.12% and 51.23% | `release-7` (`6735fa1`); `release-5` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.58% (met); top 48.92% (met, in a run whose top is not signed off). Release 1.0: 61.12% and 51.23% | `release-8` (`70b070e`); `release-5` |
 | Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-5` |
 | Channels between partitions | at most 10 um | 5.94 um | `release-5` |
 | SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-5` |
@@ -149,22 +158,29 @@ Each miss stands in `signoff/pending` with its figure.
   leaf and scan-enable nets (8,719 violations at 60% of the first pass). The
   21,383 violations of `top-eco-3` came from what the ECO unrouted, not from
   a full reroute as first read (`runs/record_top_long_nets.rst`, section 1).
-- Utilization at the top after three attempts (hold margin, chains
-  stitched by clock leaf, delay cells for hold) and a fourth (scan-enable
-  trees of BUFx8 and smaller): 50.88% against at most 49% (`release-7`;
-  50.90% in `release-6`, 51.23% in `release-5`). A fifth, the tree's
-  leaf clusters, shared write-mask ties and no rx_data port buffers, reads
-  48.92% on its routed trial layout (`top-tree-4-route`) and is in the
-  head's flow, not yet signed off or released. About 3,050 delay cells delay the rx_data inputs: no register of the top takes
-  rx_clkN, so their budget counts from the rx clock's edge at the port,
-  while the partitions' registers take the clock about 140 ps later at FF
-  (`runs/record_closure_hold.rst`). The partition's utilization is inside
-  its band since the scan-enable fix (60.58%, `release-6` and `release-7`).
-- The top's hold in shift mode at TT and FF (`release-7`, 7 endpoints on
-  rx_data inputs, worst -6.5 ps), flat shift hold (-7.7 ps) and the flat
-  core_clk skew (100.7 ps): the flow times shift hold at SS and FF only,
-  on global-route parasitics, and has no repair after detailed routing
-  for shift mode.
+- The top's clock slew at TT (`release-8`, review finding L21): 82.8 ps
+  against 60 ps at 55 register clock pins on 8 tree leaves of 30
+  registers. The leaf wires run on M2 and M3 while the tree stage times
+  clock wires as M5, and no session of the flow reads TT. A larger leaf
+  driver reads 74.9 ps at best; leaves of up to 20 registers fix most of
+  it at global route (worst 64.3 ps) but put utilization at 49.14%, over
+  the band (trial `top-leaf-20`). The fix has to act on the few long
+  leaves, or on their layers, and be judged at TT on the routed layout.
+- Utilization at the top is inside its band at the head (48.92%,
+  `release-8`), after four attempts that missed it (hold margin, chains
+  stitched by clock leaf, delay cells for hold, scan-enable trees) and the
+  fifth, the tree's clusters of L20. About 3,050 delay cells still delay
+  the rx_data inputs, whose budget counts from the rx clock's edge at the
+  port while the partitions' registers take the clock about 140 ps later
+  at FF (`runs/record_closure_hold.rst`), and the band's upper edge is
+  0.08 points away.
+- The flow's sessions choose the register that the port budgets of shift
+  mode count from themselves, and on `release-7` that register's arrival
+  read about 10 ps later than the sign-off's at TT and FF; so rx_data
+  inputs that the flow read at +3.2 ps failed the sign-off at -6.5 ps.
+  In the head's flow no input is within 25 ps of its shift hold bound,
+  but the flow does not model the difference (`runs/record_release.rst`,
+  section 17).
 - The project checks of `make signoff` run one after another, since the
   make file is `.NOTPARALLEL`; in `release-5` the top's release run and
   scan shift simulation were therefore also started by hand beside them,

@@ -405,9 +405,13 @@ chain stitching, fixed since. Run release-7 at the fixed commit repeated
 the partition, but its top missed shift hold on rx_data inputs by up to
 6.5 ps and read 50.88%, so the views above stay those of release-5 until
 a release run at the head passes (the README's status). The head's top
-also builds its clock tree from larger leaves and leaves the rx_data
-ports unbuffered (review finding L20), which a release run has not yet
-covered.
+builds its clock tree from larger leaves and leaves the rx_data ports
+unbuffered (review finding L20). Its release run release-8 passed every
+timing item and read 48.92%, inside the band, but its leaves of 30
+registers put the clock slew at TT at 82.8 ps against 60 ps on 55
+register clock pins (review finding L21), so its views are not handed
+over either. An integrator who takes the head's top should expect its
+leaf clock nets to change.
 
 The hand-off carries one RC corner, the only one that the flow extracts.
 

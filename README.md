@@ -164,8 +164,12 @@ Each miss stands in `signoff/pending` with its figure.
   clock wires as M5, and no session of the flow reads TT. A larger leaf
   driver reads 74.9 ps at best; leaves of up to 20 registers fix most of
   it at global route (worst 64.3 ps) but put utilization at 49.14%, over
-  the band (trial `top-leaf-20`). The fix has to act on the few long
-  leaves, or on their layers, and be judged at TT on the routed layout.
+  the band (trial `top-leaf-20`). Probes that split only the slow leaves
+  on global route, each half with its driver at its centroid, need about
+  50 to 140 splits (0.03 to 0.10 points of utilization) for no leaf over
+  50 ps there, and global route misjudges the worst routed leaf (43.8 ps
+  there, 82.8 ps routed). The fix has to act on the few long leaves, or on
+  their layers, and be judged at TT on the routed layout.
 - Utilization at the top is inside its band at the head (48.92%,
   `release-8`), after four attempts that missed it (hold margin, chains
   stitched by clock leaf, delay cells for hold, scan-enable trees) and the

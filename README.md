@@ -165,9 +165,9 @@ Each miss stands in `signoff/pending` with its figure.
   driver reads 74.9 ps at best; leaves of up to 20 registers fix most of
   it at global route (worst 64.3 ps) but put utilization at 49.14%, over
   the band (trial `top-leaf-20`). Probes that split only the slow leaves
-  on global route, each half with its driver at its centroid, need about
-  50 to 140 splits (0.03 to 0.10 points of utilization) for no leaf over
-  50 ps there, and global route misjudges the worst routed leaf (43.8 ps
+  on global route, each half with its driver at its centroid, left 13
+  leaves over 50 ps there after 48 splits and none after 138 (0.03 and
+  0.10 points of utilization), and global route misjudges the worst routed leaf (43.8 ps
   there, 82.8 ps routed). The fix has to act on the few long leaves, or on
   their layers, and be judged at TT on the routed layout.
 - Utilization at the top is inside its band at the head (48.92%,

@@ -263,7 +263,7 @@ VDD    37.5, 37.5         50          16         24     624
 
 The static drop budget is 3% of the supply, shared by the levels because
 their drops add. The drop from the package to the bumps is outside it. Each
-SRAM counts 3 mW. The shares and the drops measured are listed below.
+SRAM counts its Liberty power plus 3 mW. The shares and the drops measured are listed below.
 
 =========  ============================================  ======  ====================  ==============
 Level      Share                                         Limit   Drop, VDD / VSS       Run

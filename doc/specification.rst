@@ -769,7 +769,7 @@ carry no signal.
 
 The 3% static drop is split between the levels, because the drops of the two
 levels add. The partition keeps 0.5% and the top 2.5%, from the bumps to each
-cell and partition pin. Each SRAM counts 3 mW.
+cell and partition pin. Each SRAM counts its Liberty power plus 3 mW.
 
 Each rail has a lattice of bumps on a 50 um pitch, and the two lattices are
 offset by 25 um in both directions. The VSS bumps are centred at 12.5 + 50i um

@@ -26,7 +26,7 @@ top-stamps:
 	  --stage place flow/common/scan_stitch.tcl flow/$(TOP)/port_buffers.tcl \
 	  --stage cts flow/$(TOP)/report.tcl flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc \
 	    flow/$(TOP)/cts_shift.tcl flow/$(TOP)/sram_feed.tcl flow/common/scan_stitch.tcl \
-	    flow/$(TOP)/scan_stitch.tcl \
+	    flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/cts_leaf.tcl flow/$(TOP)/eco_procs.tcl \
 	  --stage grt flow/$(TOP)/report.tcl flow/$(TOP)/grt_shift.tcl flow/$(TOP)/sram_crossing.tcl \
 	    flow/$(TOP)/port_buffers.tcl flow/$(TOP)/grt_fresh.tcl \
 	  --stage route \
@@ -54,12 +54,18 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_RESULTS)/2_floorp
 	$(TOP_ORFS) do-place
 
 # The tree and the functional repair, then a session in shift mode that
-# aligns the hclk and rx trees to core_clk's and repairs shift hold
+# aligns the hclk and rx trees to core_clk's and repairs shift hold, then a
+# session at TT that splits the leaves whose clock slew would reach the
+# limit (cts_leaf.tcl)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-4_1_cts
 	SHIFT_INPUT=$(CURDIR)/$(TOP_RESULTS)/4_1_cts.odb SHIFT_OUTPUT=$(CURDIR)/$(TOP_RESULTS)/4_2_cts_shift.odb \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
-	cp $(TOP_RESULTS)/4_2_cts_shift.odb $@
+	LEAF_INPUT=$(CURDIR)/$(TOP_RESULTS)/4_2_cts_shift.odb LEAF_OUTPUT=$(CURDIR)/$(TOP_RESULTS)/4_3_cts_leaf.odb \
+	SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	LANE_ABSTRACT=$(or $(LANE_ABSTRACT),$(CURDIR)/$(LANE_VIEWS)) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/cts_leaf.tcl RUN_LOG_NAME_STEM=4_3_cts_leaf
+	cp $(TOP_RESULTS)/4_3_cts_leaf.odb $@
 
 # Global route and the functional repair, then a session in shift mode that
 # repairs shift hold on global-route parasitics, then a session that reads
@@ -97,7 +103,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256 | $(TOP_RESULTS)/5_route.
 # stamp covers the scripts, both SDCs and the routed top's own stamp.
 ECO_RESULTS := build/$(TOP)/results/asap7/$(TOP)/eco
 ECO_STAMP   := $(TOP_STAMPS)/eco.sha256
-ECO_INPUTS  := flow/$(TOP)/eco_load.tcl flow/$(TOP)/eco_shift.tcl flow/$(TOP)/eco_func.tcl \
+ECO_INPUTS  := flow/$(TOP)/eco_load.tcl flow/$(TOP)/eco_procs.tcl flow/$(TOP)/eco_shift.tcl flow/$(TOP)/eco_func.tcl \
                flow/$(TOP)/report.tcl flow/sdc/$(TOP)_func.sdc flow/sdc/$(TOP)_shift.sdc
 ECO_ORFS    := $(TOP_ORFS) FLOW_VARIANT=eco
 

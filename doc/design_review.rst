@@ -525,20 +525,18 @@ test or run that covers it.
        and so does not see the slew. No session of the flow holds clock
        pins to 60 ps, and none reads the TT corner.
      - medium
-     - Open. A larger leaf driver does not fix it: in place of the BUFx8,
-       a BUFx12 reads 77.7 ps, a BUFx16f 74.9 ps on the worst net (probe
-       on the routed database, parasitics unchanged). Leaves of 16
-       registers read at most 30.7 ps. Leaves of up to 20 registers (trial
-       ``top-leaf-20``) took the worst leaf slew at TT on global-route
-       parasitics from 74.6 ps to 64.3 ps (one leaf over 50 ps against
-       43), but the top's utilization at global route from 48.92% to
-       49.14%, over its band. Routing the leaf nets again on M4 to M7 at
-       the end of global route (two incremental rounds, since the router
-       reroutes only nets whose pins moved) took the pins over 60 ps at TT
-       on global-route parasitics from 52 to 27 and those over 50 ps from
-       559 to 156, but the worst from 65.4 ps to 82.9 ps, on a five-sink
-       net of the error counters' gated clock (probe on ``release-9``'s
-       global route). The fix has to act on the few leaves whose routed
-       wire is long, or on the layers their wires take, and be judged at
-       TT on the routed layout.
-     - ``release-8`` (the miss, ``runs/record_release.rst``, section 17)
+     - Fixed in the flow; no release run yet. A session of the tree stage
+       (``cts_leaf.tcl``) reads each leaf's worst clock pin at TT on a
+       global route and splits each leaf over 49 ps into two halves, each
+       with a driver of the leaf's master at its centroid on the leaf's
+       parent net. The 49 ps allow for the 10.6 ps by which global route
+       read a leaf under its extracted layout on ``release-9``. Larger or
+       SLVT drivers gained at most 8 ps, smaller clusters cost
+       utilization over the band, and a reroute of the leaf nets on M4 to
+       M7 hurt short gated nets (``runs/record_release.rst``, sections 17
+       and 18; ``runs/record_top_clock_leaves.rst``). Run ``top-leaf-split``, on
+       ``release-9``'s tree: 74 leaves split, 0 of 10,172 pins over 60 ps,
+       worst 53.5 ps at TT, and the top's sign-off passes (SIGNOFF PASS,
+       29 checks) with every project check
+     - ``release-8`` (the miss, ``runs/record_release.rst``, section 17);
+       ``top-leaf-split`` (the fix, ``runs/record_top_clock_leaves.rst``)

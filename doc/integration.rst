@@ -418,9 +418,11 @@ over either. Release run release-9 lays out the RTL change of the relock
 and of the unlocking marker's report, which changes the partition's layout
 (setup +60.1 ps, hold +2.4 ps, utilization 60.06%, SIGNOFF PASS under the
 release bars). Its top passed every item but clock slew at TT (63.6 ps on
-15 pins) and read 48.75%, so its views are not handed over, and an
-integrator who takes the head's top should expect its leaf clock nets to
-change.
+15 pins) and read 48.75%. The head's flow splits the top's slow clock
+leaves in the tree stage; run top-leaf-split built it on release-9's
+build folder from the tree on and passes the top's sign-off (clock slew
+53.5 ps, utilization 48.78%), but it is not a release run, so its views
+are not handed over either.
 
 The hand-off carries one RC corner, the only one that the flow extracts.
 

@@ -686,6 +686,17 @@ tree before it is built, and each then gets a BUFx8 of its own beside the
 macro, fed from the net that feeds the nearest register leaf buffer. A pin loads 25 fF, as much
 as a leaf's registers, so a shared leaf would clock the SRAM late.
 
+Global route gives the top's clock layers only to clock nets that drive no
+register clock pin, so the leaf nets route as signals, mostly on M2 and
+M3, while the tree builder times clock wires as M5. After the tree, a
+session at TT (``flow/fdi_top/cts_leaf.tcl``) routes the top globally,
+reads each leaf's worst register clock pin, and splits each leaf over 49 ps
+into two halves, each driven by a buffer of the leaf's master at its
+centroid and fed from the leaf's parent net, so the tree keeps its depth.
+The 49 ps leave 11 ps for the difference between global route and the
+extracted layout (review finding L21). In ``top-leaf-split`` it split 74
+leaves, and the worst register clock pin read 53.5 ps at TT against 60 ps.
+
 Each rx_clkN enters on the west edge on the track of its partition's
 ``rx_clk`` pin, so its top tree is the clock mux and the wire to one pin. In
 shift, scan_clk reaches each domain through its own clock mux. The hclk and
@@ -702,8 +713,8 @@ that run). An earlier version did this in an ECO stage on the routed top
 (``top-eco-1``), whose detailed routing did not converge (review finding L3
 covers the move).
 
-Clock nets route on M4 and M5 inside the partition and on M4 to M7 at the
-top, at minimum width with double spacing, because double width is not a
+Clock nets route on M4 and M5 inside the partition and, above the
+leaves, on M4 to M7 at the top, at minimum width with double spacing, because double width is not a
 legal width on those layers (review finding L1). Each tree uses one
 threshold voltage, and the six clock muxes are LVT as well.
 

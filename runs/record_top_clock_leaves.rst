@@ -185,13 +185,29 @@ The project checks of the same ``make signoff-checks``:
    CLOCK RESULT rx_clk1 slow sinks 1810 skew 29.1 insertion 241.7       (the worst skew of the four)
    CLOCK PASS
    GRAY RESULT u_lane0/u_ingress.write_gray slow bits 4 spread 68.6 delay 110.8   (the worst copy)
+   GRAY PASS
    UTIL RESULT fdi_top utilization 48.78 target 46.0 band 3.0 cells 7467.6 srams 4494.3 core 58812.0 partitions 34292.2
    UTIL PASS: fdi_top
    VT RESULT fdi_top given cells 44916 slvt 0 share 0.00%
    RESET PASS   (RTL and final netlists of both levels; 857 reset registers known at the top)
    latency: PASS 13 core_clk edges from EB read to the first beat      (RTL)
-   LATENCY_FINAL
-   SCAN_RESULTS
+   latency: PASS 13 core_clk edges from EB read to the first beat      (final netlists: 9 locks, 16 later markers)
+   SCAN PASS    5451 flops on 16 of 16 chains, longest 452              (partition)
+   SCAN PASS    31968 flops on 96 of 96 chains, longest 452             (top)
+
+``make signoff-checks`` itself ended with exit status 2, from the first
+sign-off run of the top above; every project check passed.
 
 The split cost 9.6 um2 of cell area against ``release-9`` (7,265.6 against
 7,256.0 um2 in the sign-off) and 0.03 points of utilization.
+
+6 Open
+======
+
+``top-leaf-split`` is not a release run: the top was built from
+``release-9``'s tree on, in a copy of its build folder, and did not run
+under the release bars. A release run at the head, from an empty build
+folder, is next. The split's threshold rests on the spread of one layout
+(section 3); no step of the flow reads the clock slew at TT after detailed
+routing, so a leaf left whole could still end over 60 ps on a layout whose
+routing differs more.

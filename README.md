@@ -29,7 +29,7 @@ stage on. Its one change to the flow is a session of the tree stage
 (`flow/fdi_top/cts_leaf.tcl`) that reads each clock leaf's worst pin at TT
 on a global route and splits the leaves over 49 ps (74 of them), which
 fixes the clock slew at TT of review finding L21. The partition and the
-top's stages up to the tree are `release-9`'s (section 18 of
+top's stages up to the tree are `release-9`'s (commit `66aca50`, section 18 of
 `runs/record_release.rst`), with the RTL change of `500f89d`.
 
 - `SIGNOFF PASS fdi_lane` (27 checks), and under the release bars
@@ -82,7 +82,7 @@ them, and the records in `runs/` give the commands.
 | rx_clk insertion and skew, flat | 350 ps, 80 ps | 241.9 ps and 29.1 ps (SS), 140.5 ps and 17.7 ps (FF), worst of the four | `top-leaf-split` |
 | Gray-bus spread and delay | 150 ps, 700 ps | 68.6 ps and 110.8 ps (SS), 34.4 ps and 54.6 ps (FF), worst partition copy | `top-leaf-split` |
 | Flat timing across the hierarchy | 0 ps | func: setup +34.0 ps, hold +27.0 ps (SS), setup +254.2 ps, hold +5.7 ps (FF); shift: setup +174.3 ps, hold +14.0 ps (SS), setup +422.6 ps, hold +5.7 ps (FF) | `top-leaf-split` (`release-1`: setup -11.5 ps) |
-| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists, over 9 locks and 16 later markers | `release-9` |
+| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists, over 9 locks and 16 later markers | `release-9`; `top-leaf-split` |
 | Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-9` |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.223% (VDD), 0.213% (VSS); top 2.250% (VDD), 1.631% (VSS), an estimate at the workload's power at TT (240.2 mW), in which each SRAM counts its Liberty power plus 3 mW (`power.macro_mw` of `signoff/fdi_top.limits.toml`) and each partition the power of its own sign-off run | `release-9`; `top-leaf-split` |
 | DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-9`; `top-leaf-split` |
@@ -95,8 +95,8 @@ them, and the records in `runs/` give the commands.
 | Power (workload, TT) | none | partition 19.1 mW; top 240.2 mW with the four partitions and the SRAMs (estimate) | `release-9`; `top-leaf-split` |
 | Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-9`; `top-leaf-split` |
 | Mutants | 85% of all, 70% of control | partition 29 of 30 and 20 of 20, 90.0% and 95.0% by the top's bench alone, which binds at a release; top 29 of 30 and 19 of 20 | `release-9` (the partition with the testbench of `62bf564`) |
-| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, with 217 reset registers known in the partition and, at the top with the four partitions, 860 on the RTL and 857 on the netlists | `scripts/reset_sim.py`, `release-9` |
-| Scan shift simulation | every chain | 16 partition chains (5,451 flops); 96 top chains (31,968 flops, longest 452), on the final netlists | `release-9` |
+| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, with 217 reset registers known in the partition and, at the top with the four partitions, 860 on the RTL and 857 on the netlists | `scripts/reset_sim.py`, `release-9`; `top-leaf-split` |
+| Scan shift simulation | every chain | 16 partition chains (5,451 flops); 96 top chains (31,968 flops, longest 452), on the final netlists | `release-9`; `top-leaf-split` |
 
 Both levels synthesize to about twice their planned cell counts, so their
 outlines grew at RTL freeze: the partition to 127.008 x 67.5 um and the top

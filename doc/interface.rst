@@ -246,7 +246,7 @@ registers.
      - out
      - 1
      - core_clk
-     - one-cycle strobe at each marker whose word the partition sent while locked, the marker at which a stream unlocks included, unless ``cfg_relock``, an EB overflow or a reset comes before the strobe; ``lane_err_count`` is valid with it
+     - one-cycle strobe at each marker whose word the partition sent while locked, the marker at which a stream unlocks included, unless ``cfg_relock`` or ``sts_eb_overflow`` is high two or more cycles before the strobe, or a reset comes before it; ``lane_err_count`` is valid with it
    * - ``cfg_marker_period[16:0]``
      - in
      - 17
@@ -313,11 +313,11 @@ is bad when more than 8 of its 120 bits differ from the expected marker of
 the stream's lane number, and four bad markers in a row unlock the stream.
 Each marker's bit-error count is reported on ``lane_err_count`` whether it is
 good or bad. ``lane_err_valid`` pulses at every marker whose word the
-partition sent while locked, unless ``cfg_relock``, an EB overflow or a reset
-comes before the strobe. This includes the fourth bad marker in a row,
-at which its stream unlocks, and the marker at which a slipped or rewired
-stream ends the partition's lock. That marker's eight counts are reported and
-added to the lanes' ERR_COUNT.
+partition sent while locked, unless ``cfg_relock`` or ``sts_eb_overflow`` is
+high two or more cycles before the strobe, or a reset comes before it. This
+includes the fourth bad marker in a row, at which its stream unlocks, and the
+marker at which a slipped or rewired stream ends the partition's lock. That
+marker's eight counts are reported and added to the lanes' ERR_COUNT.
 The limit of 8 follows from the correctable error rate in the
 specification's section on lock, so that bit errors the FEC corrects never
 unlock a lane.
@@ -459,7 +459,7 @@ The outcomes below hold wherever two requests meet in one cycle.
    * - RELOCK while a stream is locking
      - the stream restarts its search; the partial lock is discarded
    * - RELOCK between a marker word and its ``lane_err_valid``
-     - no strobe, and the marker is not counted
+     - no strobe, and the marker is not counted; a ``cfg_relock`` in the cycle just before the strobe leaves the strobe and its count
    * - Marker counts of one PCS lane from two partitions that name the same group (GROUP_CONFLICT), in one cycle
      - added once, from the lower-numbered partition
    * - Write to MARKER_PERIOD while streams are locked

@@ -89,3 +89,5 @@ top-leaf-20,fdi_top,70b070e,"the head's flow with tree leaves of up to 20 regist
 release-9-lane,fdi_lane,66aca50,"make signoff RELEASE=1 from an empty build folder with the RTL change of 500f89d; the partition's runs made again by hand with the testbench of 66aca50 after the first failed on the old lane_err_valid rule; SIGNOFF PASS fdi_lane (27) and under the release bars (28), again with the testbench of 62bf564",+60.1,0,+2.4,0,pass,"4,992",60.06%
 release-9,fdi_top,66aca50,"same run: routed with 0 violations (37 min on 14 threads), 3 swaps; SIGNOFF OPEN fdi_top, 28 checks pass and clocks open on its pending row (clock slew 63.6 ps against 60 ps at TT, 15 pins on 3 leaves of 30 registers); the global-route step that should have rerouted the leaf nets on M4 to M7 rerouted none",+20.4,0,+6.6,0,pass,"7,256.0",48.75%
 top-leaf-split,fdi_top,8d92600,"the head's flow on a copy of release-9's build folder from the tree stage on: 74 clock leaves split at TT in the tree stage, routed with 0 violations (40 min on 14 threads), 0 swaps; clock slew at TT 53.5 ps, no pin over 60 ps; SIGNOFF PASS fdi_top (29) once the stale pending row was removed; every project check passes; not a release run",+18.4,0,+5.7,0,pass,"7,265.6",48.78%
+release-10-lane,fdi_lane,f4b92cf,"make signoff RELEASE=1 from an empty build folder; the partition's final netlist is release-9's (same MD5); SIGNOFF PASS fdi_lane (27) and under the release bars (28)",+60.1,0,+2.4,0,pass,"4,992",60.06%
+release-10,fdi_top,f4b92cf,"same run: 74 clock leaves split, routed with 0 violations (41 min on 14 threads), 0 swaps; the top's final netlist is top-leaf-split's (same MD5); clock slew at TT 53.5 ps; SIGNOFF PASS fdi_top (29) and under the release bars (30); every project check passes; release 1.1",+18.4,0,+5.7,0,pass,"7,265.6",48.78%

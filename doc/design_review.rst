@@ -525,7 +525,7 @@ test or run that covers it.
        and so does not see the slew. No session of the flow holds clock
        pins to 60 ps, and none reads the TT corner.
      - medium
-     - Fixed in the flow; no release run yet. A session of the tree stage
+     - Fixed. A session of the tree stage
        (``cts_leaf.tcl``) reads each leaf's worst clock pin at TT on a
        global route and splits each leaf over 49 ps into two halves, each
        with a driver of the leaf's master at its centroid on the leaf's
@@ -534,9 +534,10 @@ test or run that covers it.
        SLVT drivers gained at most 8 ps, smaller clusters cost
        utilization over the band, and a reroute of the leaf nets on M4 to
        M7 hurt short gated nets (``runs/record_release.rst``, sections 17
-       and 18; ``runs/record_top_clock_leaves.rst``). Run ``top-leaf-split``, on
-       ``release-9``'s tree: 74 leaves split, 0 of 10,172 pins over 60 ps,
+       and 18; ``runs/record_top_clock_leaves.rst``). Release run
+       ``release-10``: 74 leaves split, 0 of 10,172 pins over 60 ps,
        worst 53.5 ps at TT, and the top's sign-off passes (SIGNOFF PASS,
-       29 checks) with every project check
+       29 checks, and 30 under the release bars) with every project check
      - ``release-8`` (the miss, ``runs/record_release.rst``, section 17);
-       ``top-leaf-split`` (the fix, ``runs/record_top_clock_leaves.rst``)
+       ``release-10`` (the fix, section 19; first in ``top-leaf-split``,
+       ``runs/record_top_clock_leaves.rst``)

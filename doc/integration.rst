@@ -16,15 +16,15 @@ specification.
 Chip-level timing reads the top's views with the partition's views once, for
 all four instances. The views come from the layouts listed below, both
 made by one ``make signoff RELEASE=1`` at the commit that the README names
-for release 1.0. Both levels pass the sign-off command; the project's
-utilization check misses at both levels, and the open items are listed in
+for release 1.1. Both levels pass the sign-off command, under the release
+bars too, and every project check passes; the open items are listed in
 section 12.
 
 =========  ==============  =====================================================  ==================
 Level      Layout run      Sign-off verdict                                       Sign-off run
 =========  ==============  =====================================================  ==================
-fdi_lane   release-5       SIGNOFF PASS, also under the release bars              release-5-lane
-fdi_top    release-5       SIGNOFF PASS, also under the release bars              release-5
+fdi_lane   release-10      SIGNOFF PASS, also under the release bars              release-10-lane
+fdi_top    release-10      SIGNOFF PASS, also under the release bars              release-10
 =========  ==============  =====================================================  ==================
 
 2 Hand-off views
@@ -145,17 +145,17 @@ is given in the Surat-FDI specification, section 7.1.
 =============================  ===============  ==============  ==============  =================================
 Clock, scope                   Insertion (ps)   Skew (ps)       Limit (ps)      Run
 =============================  ===============  ==============  ==============  =================================
-core_clk, flat                 578.7            87.4            600, 100        release-5 (clock tree check)
-core_clk, flat, FF             355.9            63.7            100             release-5 (clock tree check)
-rx_clkN, flat                  238.3            19.5            350, 80         release-5 (clock tree check)
-rx_clkN, flat, FF              140.0            13.4            80              release-5 (clock tree check)
-hclk, top registers            90.7 to 93.2     2.5                             release-5 (final report)
-scan_clk in shift, top         743.4 (mean)     21.6 at the     250 at port     release-5
+core_clk, flat                 527.4            69.7            600, 100        release-10 (clock tree check)
+core_clk, flat, FF             321.2            53.1            100             release-10 (clock tree check)
+rx_clkN, flat                  241.9            29.1            350, 80         release-10 (clock tree check)
+rx_clkN, flat, FF              140.5            17.7            80              release-10 (clock tree check)
+hclk, top registers            88.9 to 95.1     6.2                             release-10 (final report)
+scan_clk in shift, top         727.0 (mean)     27.8 at the     250 at port     release-10 (sign-off)
                                                 port registers  registers
-core_clk, partition alone      220.0 (mean)     48.3            300, 50         lane-route-5 (mean also in
-                                                                                release-5-lane)
-rx_clk, partition alone        183.1 (mean)     16.2            300, 80         lane-route-5 (mean also in
-                                                                                release-5-lane)
+core_clk, partition alone      218.7 (mean)     31.3            300, 50         release-10-lane (final
+                                                                                report)
+rx_clk, partition alone        182.2 (mean)     25.3            300, 80         release-10-lane (final
+                                                                                report)
 =============================  ===============  ==============  ==============  =================================
 
 4 Port timing
@@ -211,7 +211,7 @@ scan ports in shift        scan_clk    both      2.0
 Every signal pin lies on the block's edge, as listed below. Pins on the west
 and east edges are 0.192 x 0.024 um on M4 tracks, and pins on the north and
 south edges 0.024 x 0.192 um on M5 tracks. The counts were read from the
-final DEF of release-5.
+final DEF of release-10.
 
 =====  =====  =====  ==================================================================
 Edge   Layer  Pins   Ports
@@ -268,8 +268,8 @@ SRAM counts its Liberty power plus 3 mW. The shares and the drops measured are l
 =========  ============================================  ======  ====================  ==============
 Level      Share                                         Limit   Drop, VDD / VSS       Run
 =========  ============================================  ======  ====================  ==============
-fdi_top    bumps to each cell and partition pin          2.5%    2.26% / 1.64%         release-5
-fdi_lane   partition pins to each cell                   0.5%    0.248% / 0.222%       release-5-lane
+fdi_top    bumps to each cell and partition pin          2.5%    2.25% / 1.63%         release-10
+fdi_lane   partition pins to each cell                   0.5%    0.223% / 0.213%       release-10-lane
 =========  ============================================  ======  ====================  ==============
 
 A chip whose bumps do not follow this pattern must rerun the top's drop
@@ -395,34 +395,14 @@ routing corridor for the reorder.
 12 Open items
 =============
 
-Utilization misses its band at both levels on the layouts of release-5:
-61.12% in the partition and 51.23% at the top (the specification's 58% and
-46%, each +/- 3 points). The outlines are those fixed at RTL freeze, and
-the cells above the band are hold and slew repair (the README's open
-items). Every other figure of this document meets its limit.
-
-After release 1.0 the scan-enable trees of both levels are built from
-BUFx8 and smaller. In run release-6 the partition's routed utilization is
-60.58%, inside its band, with SIGNOFF PASS under the release bars, and the
-top's 50.90%. That run's top has a cut scan chain from a fault of the
-chain stitching, fixed since. Run release-7 at the fixed commit repeated
-the partition, but its top missed shift hold on rx_data inputs by up to
-6.5 ps and read 50.88%, so the views above stay those of release-5 until
-a release run at the head passes (the README's status). The head's top
-builds its clock tree from larger leaves and leaves the rx_data ports
-unbuffered (review finding L20). Its release run release-8 passed every
-timing item and read 48.92%, inside the band, but its leaves of 30
-registers put the clock slew at TT at 82.8 ps against 60 ps on 55
-register clock pins (review finding L21), so its views are not handed
-over either. Release run release-9 lays out the RTL change of the relock
-and of the unlocking marker's report, which changes the partition's layout
-(setup +60.1 ps, hold +2.4 ps, utilization 60.06%, SIGNOFF PASS under the
-release bars). Its top passed every item but clock slew at TT (63.6 ps on
-15 pins) and read 48.75%. The head's flow splits the top's slow clock
-leaves in the tree stage; run top-leaf-split built it on release-9's
-build folder from the tree on and passes the top's sign-off (clock slew
-53.5 ps, utilization 48.78%), but it is not a release run, so its views
-are not handed over either.
+Utilization is inside its band at both levels on the layouts of
+release-10: 60.06% in the partition and 48.78% at the top, 0.22 points
+under the top's upper edge (the specification's 58% and 46%, each +/- 3
+points). The tree stage splits the top's clock leaves at a threshold taken
+from one layout, and no step of the flow reads clock slew at TT after
+detailed routing; the sign-off reads 53.5 ps against 60 ps on release-10.
+Shift hold at SS is +5.7 ps, on a scan_in port path. Every figure of this
+document meets its limit.
 
 The hand-off carries one RC corner, the only one that the flow extracts.
 

@@ -694,8 +694,9 @@ reads each leaf's worst register clock pin, and splits each leaf over 49 ps
 into two halves, each driven by a buffer of the leaf's master at its
 centroid and fed from the leaf's parent net, so the tree keeps its depth.
 The 49 ps leave 11 ps for the difference between global route and the
-extracted layout (review finding L21). In ``top-leaf-split`` it split 74
-leaves, and the worst register clock pin read 53.5 ps at TT against 60 ps.
+extracted layout (review finding L21). In release run ``release-10`` it
+split 74 leaves, and the worst register clock pin read 53.5 ps at TT
+against 60 ps.
 
 Each rx_clkN enters on the west edge on the track of its partition's
 ``rx_clk`` pin, so its top tree is the clock mux and the wire to one pin. In

@@ -11,55 +11,44 @@ codewords A and B as 480-bit beats for the FEC decoder.
 
 ![Floorplan of the top](runs/fdi_top_small.png)
 
-The routed top (run `top-leaf-split`, commit `8d92600`): the four partitions in the west column,
+The routed top (release run `release-10`, commit `f4b92cf`): the four partitions in the west column,
 SRAM columns A and B, and the top's cells by unit.
 
 ## Status
 
-Release 1.0 is commit `3865e7e`, release run `release-5`: both levels pass
-the sign-off command, under the release bars too, and every project check
-passes but utilization, which missed its band at both levels (61.12% and
-51.23%). It stays the signed-off release (`runs/record_release.rst`,
-section 14).
-
-The head's top comes from run `top-leaf-split`
-(`runs/record_top_clock_leaves.rst`): the flow of commit `8d92600`, built
-on a copy of release run `release-9`'s build folder from the top's tree
-stage on. Its one change to the flow is a session of the tree stage
-(`flow/fdi_top/cts_leaf.tcl`) that reads each clock leaf's worst pin at TT
-on a global route and splits the leaves over 49 ps (74 of them), which
-fixes the clock slew at TT of review finding L21. The partition and the
-top's stages up to the tree are `release-9`'s (commit `66aca50`, section 18 of
-`runs/record_release.rst`), with the RTL change of `500f89d`.
+Release 1.1 is commit `f4b92cf`, release run `release-10`
+(`runs/record_release.rst`, section 19): `make signoff RELEASE=1` from an
+empty build folder. Both levels pass the sign-off command, under the
+release bars too, and every project check passes. The commits after
+`f4b92cf` change only documents. Release 1.0 (`3865e7e`, `release-5`) is
+the release before it; since then the RTL changed once (`500f89d`, the
+relock and the report of the marker at which a stream unlocks), and the
+top's tree stage gained a session (`flow/fdi_top/cts_leaf.tcl`) that reads
+each clock leaf's worst pin at TT on a global route and splits the leaves
+over 49 ps (74 of them), which fixes the clock slew at TT of review finding
+L21. The layouts of `release-10` are those of `release-9` (partition) and
+of run `top-leaf-split` (top), with the same final netlists.
 
 - `SIGNOFF PASS fdi_lane` (27 checks), and under the release bars
   `SIGNOFF PASS fdi_lane` (28 checks), with setup +60.1 ps and hold
-  +2.4 ps (`release-9`; again with the partition testbench of `62bf564`).
-- `SIGNOFF PASS fdi_top` (29 checks, `top-leaf-split`): clock slew at TT
-  53.5 ps against the specification's 60 ps (63.6 ps on 15 pins in
-  `release-9`), setup +18.4 ps, hold +5.7 ps (shift, SS). Its first
-  sign-off run failed only on the pending row that the fix left with
-  nothing under it, and on the record item, which compares with release
-  1.0's figures; the row is removed, and the second run recorded to a
-  scratch copy.
+  +2.4 ps.
+- `SIGNOFF PASS fdi_top` (29 checks), and under the release bars
+  `SIGNOFF PASS fdi_top` (30 checks): clock slew at TT 53.5 ps against the
+  specification's 60 ps, setup +18.4 ps, hold +5.7 ps (shift, SS).
 - Every project check on the final netlists and parasitics passes: flat
   timing in both modes at SS and FF, clock trees (flat core_clk skew
   69.7 ps), Gray buses, utilization (60.06% and 48.78%, both in band), the
   SLVT share, the four-state reset simulations, latency and scan shift
   through every chain.
 
-`top-leaf-split` is not a release run: it did not start from an empty
-build folder, and the top did not run under the release bars.
-Release 1.0 (`3865e7e`) stays the signed-off release until a release run
-at the head passes.
-
-Earlier release runs after release 1.0 (sections 15 to 17) brought the
+The release runs between the two releases (sections 15 to 18) brought the
 partition's utilization into its band (`release-6`), fixed a cut scan chain
 (`release-7`, review finding L19) and the top's shift hold, utilization
-(48.92%) and flat skew (`release-8`, review finding L20), but none gave a top that
-passes the sign-off. `release-1` passed both levels' sign-off but
-missed flat timing by 11.5 ps, and `release-4` failed the top's slew check
-on one 207 um net, which global route now cuts (review finding L17).
+(48.92%) and flat skew (`release-8`, review finding L20), and laid out the
+RTL change (`release-9`), but none gave a top that passes the sign-off.
+`release-1` passed both levels' sign-off but missed flat timing by
+11.5 ps, and `release-4` failed the top's slew check on one 207 um net,
+which global route now cuts (review finding L17).
 
 The RTL of both levels was frozen at commit `1b7edb6` and changed once
 after the freeze, at `500f89d`, for failing tests
@@ -68,35 +57,35 @@ them, and the records in `runs/` give the commands.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-5` (and every release since `release-1`); again in `release-9` |
-| Sign-off, top | SIGNOFF PASS | At the head: SIGNOFF PASS, 29 checks (not yet under the release bars). Release 1.0: SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16 | `top-leaf-split`; `release-5` |
-| Setup at SS with OCV, partition | 0 ps | +60.1 ps (every mode and corner); +114.5 ps before the RTL change, +109.3 ps in release 1.0 | `release-9`; `release-8`; `release-5` |
-| Hold at SS and FF, partition | 0 ps | +2.4 ps (worst of all); +4.6 ps before the RTL change, +3.8 ps in release 1.0 | `release-9`; `release-8`; `release-5` |
-| Setup, top (every mode and corner) | 0 ps | +18.4 ps (func SS; estimate: SRAM view typical only); +22.3 ps in release 1.0 | `top-leaf-split`; `release-5` |
-| Hold, top, func | 0 ps | +27.0 ps (SS), +16.4 ps (TT), +6.7 ps (FF); +24.2 ps (SS) and +7.1 ps (FF) in release 1.0 | `top-leaf-split`; `release-5` |
-| Hold, top, shift | 0 ps | +5.7 ps (SS), +10.1 ps (TT), +7.9 ps (FF) in the sign-off; flat +14.0 ps (SS), +5.7 ps (FF). Release 1.0: +24.2 ps (SS), +4.1 ps (FF) | `top-leaf-split`; `release-5` |
-| Port skew, top | 50 ps func, 250 ps shift | 27.6 ps (core_clk, SS) and 27.8 ps (scan_clk, SS) | `top-leaf-split` |
-| Slew, top | 320 ps | no pin over its limit in any mode or corner; nearest to its limit u_lane3/scan_in[6], 85.3 ps against the partition view's 100 ps (SS) | `top-leaf-split` |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | 527.4 ps and 69.7 ps (SS), 321.2 ps and 53.1 ps (FF) | `top-leaf-split` |
-| Clock slew at register pins, top | 60 ps at TT | 53.5 ps, 0 of 10,172 pins over (63.6 ps on 15 pins in `release-9`) | `top-leaf-split`; `release-9` |
-| rx_clk insertion and skew, flat | 350 ps, 80 ps | 241.9 ps and 29.1 ps (SS), 140.5 ps and 17.7 ps (FF), worst of the four | `top-leaf-split` |
-| Gray-bus spread and delay | 150 ps, 700 ps | 68.6 ps and 110.8 ps (SS), 34.4 ps and 54.6 ps (FF), worst partition copy | `top-leaf-split` |
-| Flat timing across the hierarchy | 0 ps | func: setup +34.0 ps, hold +27.0 ps (SS), setup +254.2 ps, hold +5.7 ps (FF); shift: setup +174.3 ps, hold +14.0 ps (SS), setup +422.6 ps, hold +5.7 ps (FF) | `top-leaf-split` (`release-1`: setup -11.5 ps) |
-| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists, over 9 locks and 16 later markers | `release-9`; `top-leaf-split` |
-| Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-9` |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.223% (VDD), 0.213% (VSS); top 2.250% (VDD), 1.631% (VSS), an estimate at the workload's power at TT (240.2 mW), in which each SRAM counts its Liberty power plus 3 mW (`power.macro_mw` of `signoff/fdi_top.limits.toml`) and each partition the power of its own sign-off run | `release-9`; `top-leaf-split` |
-| DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-9`; `top-leaf-split` |
-| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.06%, top 48.78% (both met). Release 1.0: 61.12% and 51.23% | `release-9`; `top-leaf-split`; `release-5` |
-| Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-9`; `top-leaf-split` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks, record 16 of 16 | `release-10`; also `release-5` and `release-9` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks, record 16 of 16. Release 1.0: the same counts | `release-10`; `release-5` |
+| Setup at SS with OCV, partition | 0 ps | +60.1 ps (every mode and corner); +114.5 ps before the RTL change, +109.3 ps in release 1.0 | `release-10`; `release-8`; `release-5` |
+| Hold at SS and FF, partition | 0 ps | +2.4 ps (worst of all); +4.6 ps before the RTL change, +3.8 ps in release 1.0 | `release-10`; `release-8`; `release-5` |
+| Setup, top (every mode and corner) | 0 ps | +18.4 ps (func SS; estimate: SRAM view typical only); +22.3 ps in release 1.0 | `release-10`; `release-5` |
+| Hold, top, func | 0 ps | +27.0 ps (SS), +16.4 ps (TT), +6.7 ps (FF); +24.2 ps (SS) and +7.1 ps (FF) in release 1.0 | `release-10`; `release-5` |
+| Hold, top, shift | 0 ps | +5.7 ps (SS), +10.1 ps (TT), +7.9 ps (FF) in the sign-off; flat +14.0 ps (SS), +5.7 ps (FF). Release 1.0: +24.2 ps (SS), +4.1 ps (FF) | `release-10`; `release-5` |
+| Port skew, top | 50 ps func, 250 ps shift | 27.6 ps (core_clk, SS) and 27.8 ps (scan_clk, SS) | `release-10` |
+| Slew, top | 320 ps | no pin over its limit in any mode or corner; nearest to its limit u_lane3/scan_in[6], 85.3 ps against the partition view's 100 ps (SS) | `release-10` |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 527.4 ps and 69.7 ps (SS), 321.2 ps and 53.1 ps (FF) | `release-10` |
+| Clock slew at register pins, top | 60 ps at TT | 53.5 ps, 0 of 10,172 pins over (63.6 ps on 15 pins in `release-9`) | `release-10`; `release-9` |
+| rx_clk insertion and skew, flat | 350 ps, 80 ps | 241.9 ps and 29.1 ps (SS), 140.5 ps and 17.7 ps (FF), worst of the four | `release-10` |
+| Gray-bus spread and delay | 150 ps, 700 ps | 68.6 ps and 110.8 ps (SS), 34.4 ps and 54.6 ps (FF), worst partition copy | `release-10` |
+| Flat timing across the hierarchy | 0 ps | func: setup +34.0 ps, hold +27.0 ps (SS), setup +254.2 ps, hold +5.7 ps (FF); shift: setup +174.3 ps, hold +14.0 ps (SS), setup +422.6 ps, hold +5.7 ps (FF) | `release-10` (`release-1`: setup -11.5 ps) |
+| Latency | at most 13 cycles, equal over eight relocks | 13 on the RTL and on the final netlists, over 9 locks and 16 later markers | `release-10` |
+| Throughput | at most 12.8 cycles a codeword | 12.799 (bench `workload`) | `release-10` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.223% (VDD), 0.213% (VSS); top 2.250% (VDD), 1.631% (VSS), an estimate at the workload's power at TT (240.2 mW), in which each SRAM counts its Liberty power plus 3 mW (`power.macro_mw` of `signoff/fdi_top.limits.toml`) and each partition the power of its own sign-off run | `release-10` |
+| DRC, LVS | no class beyond a stock block's | both levels pass (258 rules of the deck) | `release-10` |
+| Utilization | partition 58%, top 46% (+/- 3 points) | partition 60.06%, top 48.78% (both met). Release 1.0: 61.12% and 51.23% | `release-10`; `release-5` |
+| Die area | 8,660 um2 partition, 60,930 um2 top | 8,573 um2 and 60,326 um2 | `release-10` |
 | Channels between partitions | at most 10 um | 5.94 um | `release-5` |
-| SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-9`; `top-leaf-split` |
-| Partition cells | about 23,000 planned, 46,000 ceiling | 35,042 at synthesis, 35,378 in the final netlist | `release-9` |
-| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,831 at synthesis, 44,916 placed | `release-9`; `top-leaf-split` |
-| Power (workload, TT) | none | partition 19.1 mW; top 240.2 mW with the four partitions and the SRAMs (estimate) | `release-9`; `top-leaf-split` |
-| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-9`; `top-leaf-split` |
-| Mutants | 85% of all, 70% of control | partition 29 of 30 and 20 of 20, 90.0% and 95.0% by the top's bench alone, which binds at a release; top 29 of 30 and 19 of 20 | `release-9` (the partition with the testbench of `62bf564`) |
-| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, with 217 reset registers known in the partition and, at the top with the four partitions, 860 on the RTL and 857 on the netlists | `scripts/reset_sim.py`, `release-9`; `top-leaf-split` |
-| Scan shift simulation | every chain | 16 partition chains (5,451 flops); 96 top chains (31,968 flops, longest 452), on the final netlists | `release-9`; `top-leaf-split` |
+| SLVT share | at most 25% | 0% at both levels | `scripts/vt_share.py`, `release-10` |
+| Partition cells | about 23,000 planned, 46,000 ceiling | 35,042 at synthesis, 35,378 in the final netlist | `release-10` |
+| Top cells (own logic) | about 19,000 planned, 38,000 ceiling | 37,831 at synthesis, 44,916 placed | `release-10` |
+| Power (workload, TT) | none | partition 19.1 mW; top 240.2 mW with the four partitions and the SRAMs (estimate) | `release-10` |
+| Coverage | 90% lines and branches | partition 100% and 100%; top 100% and 99.3% | `release-10` |
+| Mutants | 85% of all, 70% of control | partition 29 of 30 and 20 of 20, 90.0% and 95.0% by the top's bench alone, which binds at a release; top 29 of 30 and 19 of 20 | `release-10` |
+| Four-state reset simulation | no unknown control output, every reset register known | passes on the RTL and on the final netlists of both levels, with 217 reset registers known in the partition and, at the top with the four partitions, 860 on the RTL and 857 on the netlists | `scripts/reset_sim.py`, `release-10` |
+| Scan shift simulation | every chain | 16 partition chains (5,451 flops); 96 top chains (31,968 flops, longest 452), on the final netlists | `release-10` |
 
 Both levels synthesize to about twice their planned cell counts, so their
 outlines grew at RTL freeze: the partition to 127.008 x 67.5 um and the top
@@ -107,11 +96,11 @@ the value nearest the plan, and the count is reported as it is
 
 ![Routed top](runs/fdi_top_routed.png)
 
-The routed top (`top-leaf-split`, commit `8d92600`), M2 to M7.
+The routed top (`release-10`, commit `f4b92cf`), M2 to M7.
 
 ![Routed partition](runs/fdi_lane_routed.png)
 
-The routed partition (`release-9`, commit `66aca50`).
+The routed partition (`release-10`, commit `f4b92cf`).
 
 ## Open items
 
@@ -132,20 +121,15 @@ the points below are open all the same.
   leaf and scan-enable nets (8,719 violations at 60% of the first pass). The
   21,383 violations of `top-eco-3` came from what the ECO unrouted, not from
   a full reroute as first read (`runs/record_top_long_nets.rst`, section 1).
-- The head has no release run. `top-leaf-split` signs off the top, but on
-  a copy of `release-9`'s build folder from the tree stage on, not from an
-  empty one, and neither level's release bars ran with it. The stages up to
-  the tree are unchanged since `66aca50`, so a release run should repeat it;
-  that has not been shown.
 - The clock-leaf split (review finding L21) rests on a threshold taken from
   one layout: global route read a leaf's worst clock pin at TT up to
   10.6 ps under the extracted layout on `release-9`, and the step splits
-  at 49 ps, the limit less 11 ps. On `top-leaf-split` the worst leaf left
+  at 49 ps, the limit less 11 ps. On `release-10` the worst leaf left
   whole read 53.5 ps once extracted. A layout whose routing differs more
   could still put a leaf over 60 ps; no step of the flow reads TT after
-  detailed routing.
-- Utilization at the top is inside its band at the head (48.78%,
-  `top-leaf-split`; 48.75% in `release-9`), after four attempts that missed it (hold margin, chains
+  detailed routing, so the sign-off is the first to see it.
+- Utilization at the top is inside its band (48.78%, `release-10`;
+  48.75% in `release-9`), after four attempts that missed it (hold margin, chains
   stitched by clock leaf, delay cells for hold, scan-enable trees) and the
   fifth, the tree's clusters of L20. About 3,050 delay cells still delay
   the rx_data inputs, whose budget counts from the rx clock's edge at the
@@ -205,10 +189,10 @@ and fails at the end if any check failed. `make signoff RECORD=1` writes
 both levels' figures to `runs/signoff.csv`. `make signoff RELEASE=1` records
 them as well and then runs `signoff run --release` on each level, with its
 reports in `build/signoff_release`. The release bars compare the figures with
-the record, so they need a run of their own. On the machine of `release-5`
-(15 cores) the build and both recording runs took 3 h 14 min from an empty
-build folder and the whole target 4 h 44 min; it runs outside CI
-(`runs/record_release.rst`, section 14). The stages are also
+the record, so they need a run of their own. In `release-10` (15 cores)
+the build and both recording runs took 3 h 16 min from an empty build
+folder and the whole target 5 h 5 min; it runs outside CI
+(`runs/record_release.rst`, section 19). The stages are also
 available one by one: `make lane-place`, `lane-cts`, `lane-route`,
 `lane-final`, `lane-abstract` (LEF and Liberty of each corner in
 `build/fdi_lane/views`), `top-place`, `top-cts`, `top-grt`, `top-route`,

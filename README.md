@@ -160,6 +160,10 @@ the points below are open all the same.
 - The lane bytes of the marker table are stand-ins. The standard's marker
   table (IEEE 802.3, Clause 172) was not found in the documentation at hand,
   so they could not be checked (`doc/interface.rst`, section 7).
+- Two sessions of the top's flow give message FLW-1032: the floorplan's
+  merge of write-mask tie cells and the tree stage's count of split leaves
+  (`flow/fdi_top/floorplan.tcl`, `flow/fdi_top/cts_leaf.tcl`). The log
+  lines differ in their text, and the release's stages are kept as they ran.
 - Figures that rest on the SRAM's typical-only timing view are estimates.
 
 ## Use
